@@ -86,3 +86,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_llrs_per_cycle"
 min = 3.5
+
+# Outline fixed at RTL freeze: 328.32 x 164.16 um, 2:1 with the long edge
+# south, from 46% utilization of cells and macros over the core.
+[[goal]]
+figure = "die_area_um2"
+min = 53896
+max = 53898
