@@ -40,7 +40,10 @@ $(SYNTH_DIR)/settings.txt: FORCE
 	@echo "LANES=$(LANES) VTS=$(SYNTH_VTS) LEAK=$(SYNTH_LEAK_PRICE) DONT_USE=$(SYNTH_DONT_USE)" | cmp -s - $@ || \
 	    echo "LANES=$(LANES) VTS=$(SYNTH_VTS) LEAK=$(SYNTH_LEAK_PRICE) DONT_USE=$(SYNTH_DONT_USE)" > $@
 
-$(SYNTH_DIR)/mapd.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk $(SYNTH_DIR)/settings.txt
+# Redo synthesis when the content of its inputs changes, not their dates
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk $(SYNTH_DIR)/settings.txt
+$(STAMPS)/synth.hash: | $(SYNTH_DIR)/settings.txt
+$(SYNTH_DIR)/mapd.v: $(STAMPS)/synth.hash
 	@echo "synth: $$(gatesyn --version | head -1), log in $(SYNTH_DIR)/synth.log"
 	@rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	@$(SYNTH_ENV) gatesyn tools/synth.tcl 2> $(SYNTH_DIR)/synth.log || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
