@@ -9,11 +9,6 @@ OPENROAD  ?= openroad
 .PHONY: all outline place floorplan cts route eco gds power-sources signoff ci-flow check-floorplan picture ir-map clean-flow FORCE
 all: place
 
--include tools/synth.mk
--include tools/flow.mk
--include tools/equiv.mk
--include scripts/own_checks.mk
-
 # Remove a stage's result when its recipe fails
 .DELETE_ON_ERROR:
 FORCE:
@@ -30,12 +25,18 @@ PLACE_INPUTS     := flow/scan_stitch.tcl flow/group_cells.tcl flow/release_scan_
 CTS_INPUTS       := flow/cts_setup.tcl flow/cts_repair.tcl flow/group_cells.tcl
 ROUTE_INPUTS     := flow/fastroute.tcl flow/route_report.tcl
 ECO_INPUTS       := flow/eco.tcl flow/group_cells.tcl flow/release_scan_enable.tcl
-GDS_INPUTS       := flow/final_setup.tcl
+GDS_INPUTS       := flow/final_setup.tcl scripts/gds_write.py
 CHECK_INPUTS     := scripts/check_floorplan.tcl flow/mapd.pins flow/config.mk
 PICTURE_INPUTS   := scripts/layout_picture.tcl scripts/scale_picture.py scripts/indexed_png.py
 
 $(STAMPS)/%.hash: FORCE
 	@$(STAMP) $@ $($(shell echo $* | tr a-z A-Z)_INPUTS)
+
+# Stages of the tools, which use the stamps too
+-include tools/synth.mk
+-include tools/flow.mk
+-include tools/equiv.mk
+-include scripts/own_checks.mk
 
 # Build the netlist first, but let only its content count
 $(STAMPS)/outline.hash $(STAMPS)/floorplan.hash: | $(NETLIST)
@@ -104,7 +105,7 @@ $(FINAL_DIR)/mapd.gds: $(ECO_DIR)/eco_report.txt $(STAMPS)/gds.hash
 	mkdir -p $(FINAL_DIR)
 	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/mapd.def
 	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/mapd.v
-	cp $(FLOW_RESULTS)/6_final.gds $@
+	python3 scripts/gds_write.py $(FLOW_RESULTS)/6_final.gds $@
 
 # Sign-off feed points under the bump pads, from the final layout
 power-sources: signoff/mapd_power.toml
@@ -137,9 +138,11 @@ doc/ir_map.png: $(IR_RESULTS)/VDD.voltage.csv $(IR_RESULTS)/VSS.voltage.csv scri
 	python3 scripts/ir_map.py --def $(FINAL_DIR)/mapd.def $(addprefix --lef ,$(MACRO_LEFS)) --ir $(IR_RESULTS) --output $@
 
 # Sign-off of the final layout
-# The command's verdict and the project's own checks both decide.
+# The command's verdict and the project's own checks both decide. SIGNOFF_FLAGS
+# takes --record for a run whose figures are to be kept.
+SIGNOFF_FLAGS ?=
 signoff: gds signoff/mapd_power.toml
-	signoff run signoff/mapd.toml -j $(NUM_CORES); command=$$?; \
+	signoff run signoff/mapd.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); command=$$?; \
 	  $(MAKE) --no-print-directory own-checks; own=$$?; \
 	  echo "signoff: command exit $$command, own checks exit $$own"; \
 	  [ $$command -eq 0 ] && [ $$own -eq 0 ]
