@@ -9,40 +9,40 @@ specification, and its C model gives the expected LLRs of any symbol stream.
 Ports
 -----
 
-=========================  ====  ======  ============  =========================================================
-Port                       Dir   Width   Edge          Function
-=========================  ====  ======  ============  =========================================================
-``spine_valid``            in    1       south         Two symbols are on ``spine_data``
-``spine_data``             in    40      south         Bits 9:0 slot 0 I, 19:10 slot 0 Q, 29:20 slot 1 I,
-                                                       39:30 slot 1 Q. Slot 0 is the earlier symbol.
-``llr_valid``              out   1       south         Two symbols of LLRs are on ``llr_data``
-``llr_data``               out   24      south         Bits 5:0 slot 0 I, 11:6 slot 0 Q, 17:12 slot 1 I,
-                                                       23:18 slot 1 Q
-``left_dec_in``            in    4       south, west   Left neighbor's tentative decisions, bit 0 slot 0 I,
-                                                       bit 1 slot 0 Q, bit 2 slot 1 I, bit 3 slot 1 Q
-``left_dec_in_valid``      in    1       south, west   ``left_dec_in`` holds decisions
-``left_dec_out``           out   4       south, west   Tentative decisions to the left neighbor
-``left_dec_out_valid``     out   1       south, west   ``left_dec_out`` holds decisions
-``right_dec_in``           in    4       south, east   Right neighbor's tentative decisions
-``right_dec_in_valid``     in    1       south, east   ``right_dec_in`` holds decisions
-``right_dec_out``          out   4       south, east   Tentative decisions to the right neighbor
-``right_dec_out_valid``    out   1       south, east   ``right_dec_out`` holds decisions
-``apb_psel``               in    1       north         APB select
-``apb_penable``            in    1       north         APB enable
-``apb_pwrite``             in    1       north         APB write
-``apb_paddr``              in    12      north         APB byte address
-``apb_pwdata``             in    32      north         APB write data
-``apb_prdata``             out   32      north         APB read data
-``apb_pready``             out   1       north         APB ready
-``apb_pslverr``            out   1       north         APB error
-``clk_core``               in    1       north         Core clock, 1.0 GHz
-``pclk``                   in    1       north         APB clock, 200 MHz, asynchronous to ``clk_core``
-``rst_core_n``             in    1       north         Core reset, active low, asynchronous
-``rst_apb_n``              in    1       north         APB reset, active low, asynchronous
-``scan_en``                in    1       north         Scan shift enable
-``scan_in``                in    16      north         Scan chain inputs
-``scan_out``               out   16      north         Scan chain outputs
-=========================  ====  ======  ============  =========================================================
+=========================  ====  ======  ================  =========================================================
+Port                       Dir   Width   Edge              Function
+=========================  ====  ======  ================  =========================================================
+``spine_valid``            in    1       south             Two symbols are on ``spine_data``
+``spine_data``             in    40      south             Bits 9:0 slot 0 I, 19:10 slot 0 Q, 29:20 slot 1 I,
+                                                           39:30 slot 1 Q. Slot 0 is the earlier symbol.
+``llr_valid``              out   1       south             Two symbols of LLRs are on ``llr_data``
+``llr_data``               out   24      south             Bits 5:0 slot 0 I, 11:6 slot 0 Q, 17:12 slot 1 I,
+                                                           23:18 slot 1 Q
+``left_dec_in``            in    4       south, west end   Left neighbor's tentative decisions, bit 0 slot 0 I,
+                                                           bit 1 slot 0 Q, bit 2 slot 1 I, bit 3 slot 1 Q
+``left_dec_in_valid``      in    1       south, west end   ``left_dec_in`` holds decisions
+``left_dec_out``           out   4       south, west end   Tentative decisions to the left neighbor
+``left_dec_out_valid``     out   1       south, west end   ``left_dec_out`` holds decisions
+``right_dec_in``           in    4       south, east end   Right neighbor's tentative decisions
+``right_dec_in_valid``     in    1       south, east end   ``right_dec_in`` holds decisions
+``right_dec_out``          out   4       south, east end   Tentative decisions to the right neighbor
+``right_dec_out_valid``    out   1       south, east end   ``right_dec_out`` holds decisions
+``apb_psel``               in    1       north             APB select
+``apb_penable``            in    1       north             APB enable
+``apb_pwrite``             in    1       north             APB write
+``apb_paddr``              in    12      north             APB byte address
+``apb_pwdata``             in    32      north             APB write data
+``apb_prdata``             out   32      north             APB read data
+``apb_pready``             out   1       north             APB ready
+``apb_pslverr``            out   1       north             APB error
+``clk_core``               in    1       north             Core clock, 1.0 GHz
+``pclk``                   in    1       north             APB clock, 200 MHz, asynchronous to ``clk_core``
+``rst_core_n``             in    1       north             Core reset, active low, asynchronous
+``rst_apb_n``              in    1       north             APB reset, active low, asynchronous
+``scan_en``                in    1       north             Scan shift enable
+``scan_in``                in    16      north             Scan chain inputs
+``scan_out``               out   16      north             Scan chain outputs
+=========================  ====  ======  ================  =========================================================
 
 Every port except the clocks, resets and scan ports is synchronous to the
 clock of its group: the spine, LLR and decision ports to ``clk_core``, the APB
@@ -161,16 +161,14 @@ Write while the core is not ready      Stored, and sent to the core as soon as i
 Two writes to one register             The last one wins in the register file and in the core.
 =====================================  =================================================================
 
-==============================================  ==============================================
-Rule                                            Value
-==============================================  ==============================================
-Minimum low time of ``rst_core_n``              20 ns, with both clocks running
-Minimum low time of ``rst_apb_n``               20 ns (4 ``pclk`` cycles), with ``pclk`` running
-End of ``rst_core_n`` to ``CORE_READY`` in      at most 300 ``clk_core`` cycles, with ``pclk``
-the core                                        at 200 MHz
-End of ``rst_apb_n`` to the first completed     at most 4 ``pclk`` cycles
-access
-==============================================  ==============================================
+===================================================  =========================================================
+Rule                                                 Value
+===================================================  =========================================================
+Minimum low time of ``rst_core_n``                   20 ns, with both clocks running
+Minimum low time of ``rst_apb_n``                    20 ns (4 ``pclk`` cycles), with ``pclk`` running
+End of ``rst_core_n`` to ``CORE_READY`` in the core  at most 300 ``clk_core`` cycles, with ``pclk`` at 200 MHz
+End of ``rst_apb_n`` to the first completed access   at most 4 ``pclk`` cycles
+===================================================  =========================================================
 
 No port accepts a transfer while the logic behind it is in reset. The spine is
 not accepted before core ready, APB accesses wait on ``apb_pready`` during the

@@ -295,21 +295,22 @@ The estimator writes the I word, then the Q word, of the new epoch.
 Memories
 --------
 
-============================  ======================  ================================================
-Instance                      Macro                   Content
-============================  ======================  ================================================
-``u_lane[n].lane.u_alpha``    ``fakeram7_64x256``     Forward state metrics of steps 8 to 119, two
-                                                      steps of 16 x 8 bits per word
-``u_lane[n].lane.u_smpllr``   ``fakeregfile_64x64``   Four samples (bits 39:0) and four reversed LLRs
-                                                      (bits 63:40) per word
-``u_lms.u_table``             ``fakeram7_64x256``     Branch table, 32 levels of 8 bits per word
-============================  ======================  ================================================
+=====================================  ======================  ================================================
+Instance                               Macro                   Content
+=====================================  ======================  ================================================
+``u_lane[n].lane.u_alpha.u_macro``     ``fakeram7_64x256``     Forward state metrics of steps 8 to 119, two
+                                                               steps of 16 x 8 bits per word
+``u_lane[n].lane.u_smpllr.u_macro``    ``fakeregfile_64x64``   Four samples (bits 39:0) and four reversed LLRs
+                                                               (bits 63:40) per word
+``u_lms.u_table.u_macro``              ``fakeram7_64x256``     Branch table, 32 levels of 8 bits per word
+=====================================  ======================  ================================================
 
-Each macro sits behind a wrapper (``mapd_sram_64x256``, ``mapd_rf_64x64``)
-whose read data is registered next to the macro, and whose clock pins are
-gated by the access enables through ``mapd_clock_gate``. A read is therefore
-seen two cycles after its request. The macros' views are typical-only
-abstracts, and every figure that rests on them is an estimate.
+Each macro sits behind a wrapper (``mapd_sram_64x256`` as ``u_alpha`` and
+``u_table``, ``mapd_rf_64x64`` as ``u_smpllr``) whose read data is registered
+next to the macro, and whose clock pins are gated by the access enables
+through ``mapd_clock_gate``. A read is therefore seen two cycles after its
+request. The macros' views are typical-only abstracts, and every figure that
+rests on them is an estimate.
 
 Clocks, resets and initialization
 ---------------------------------
@@ -360,8 +361,9 @@ The outline is a 2:1 rectangle with the long edge south, sized at RTL freeze
 so that standard cells (with their scan flip-flops), taps and macros take 46%
 of the core. ``scripts/outline.tcl`` derives it from the synthesized netlist
 and prints the derivation, and the flow's settings hold the frozen value.
-Rows and macro origins lie on a 2.16 um grid in y, which is also the M4 track
-pitch, so every macro pin meets an M4 track.
+The die and core edges lie on a 2.16 um grid. Macro origins lie on a grid of
+0.432 um in x (8 sites, 9 M5 tracks) and 2.16 um in y (8 rows of 0.27 um, 45
+M4 tracks of 0.048 um), so every macro pin meets an M4 track.
 
 .. code-block:: text
 
@@ -374,50 +376,84 @@ pitch, so every macro pin meets an M4 track.
    +----------------------------------------------------------------------------------+
      left_dec_*   spine_valid spine_data   llr_valid llr_data   right_dec_*
 
-The four alpha memories stand at the west and east edges, two stacked on each
-side, in MY on the west and R0 on the east so that their pin edge faces the
-lane logic. The branch table stands at the north centre beside the LMS
-estimator and the registers. The register files stand at the inner end of
-their lanes, pins toward the lane, beside the centre column, and no two of
-them abut. Every macro has a hard row halo of 2.16 um in x and 1.08 um in y,
-and a soft keep-out of 6.48 um on its pin side that is left to pin escape and
-the hold buffers of its inputs.
+Both macro types have their pins on the west edge in R0 and on the east edge
+in MY. The four alpha memories stand flush with the west and east core edges,
+two on each side, each centred in its lane's band, in MY on the west and R0
+on the east so that their pin edge faces the lane logic. The branch table
+stands at the north edge of the core, centred, in MY with its pins toward the
+LMS estimator on its east side. The register files stand at the inner end of
+their lanes, centred in the band, in R0 on the west and MY on the east so that
+their pins face the lane, and no two of them abut. Every macro has a hard row
+halo of 2.16 um in x and 1.08 um in y. Beyond the hard halo on its pin side
+lies a soft keep-out 6.48 um deep, which the global placer leaves free for pin
+escape and the hold buffers of the macro's inputs.
 
-Each lane's cells are kept in a region between its alpha memory and the
-centre column, sized from the largest lane's cell area at 50% density. The
-front end and the canceller stand in a strip along the south edge centred on
-the sample pins, and the decision registers in small regions at the two ends
-of the south edge, beside their pins. Channels are left between the regions.
+The lanes stand in four bands of 66.96 um height, two on each side, above a
+strip of 17.28 um along the south edge. Channels of 4.32 um (twice the row
+halo) separate the two bands of a side and the lower band from the strip, and
+they are left to buffers that belong to no region. Each lane's cells are kept
+in a region that spans its band from the core edge, around its alpha memory,
+to the hard halo past its register file. Its width is chosen so that the
+largest lane's cells fill 50% of the band area beside the two macros, and it
+ends at least 20 um short of the branch table, which leaves the rows between
+them long enough for taps. The front
+end and the canceller stand in a region of the south strip centred on the
+spine pins, at least 108 um wide and sized for 50% density. The decision
+registers stand in regions of 24 x 12.96 um at the two ends of the south edge,
+centred on their pins, and a register that feeds both ends joins neither.
 Taps stand every 25 um in every row, so every cell lies within 30 um of a tap,
-and no row piece beside a macro is shorter than 14 um.
+and no row piece is shorter than 14 um.
 
-Pins follow the pin-order file: on the south edge from west to east the left
-neighbor ports, the spine, the LLRs and the right neighbor ports, each bus in
-index order (time slot, then I before Q, then LSB first). APB, clocks, resets
-and scan enter from the north. Signals route on M2 to M7.
+Pins follow the pin-order file (``flow/mapd.pins``). Each group is centred at
+a share of the die width from the west end, and its pins stand on M5 tracks in
+the listed order from west to east. A bus is listed in index order (time slot,
+then I before Q, then LSB first), and each scan group holds ``scan_in[n]``
+and then ``scan_out[n]``.
+
+=================================================  =====  ==============  =========
+Group                                              Edge   Centre          Pin pitch
+=================================================  =====  ==============  =========
+``left_dec_in*``, then ``left_dec_out*``           south  0.045           0.96 um
+``spine_*``, then ``llr_*``                        south  0.500           0.96 um
+``right_dec_in*``, then ``right_dec_out*``         south  0.955           0.96 um
+Scan chains 0 to 6, a group each                   north  0.030 to 0.270  0.96 um
+``pclk``, ``rst_apb_n``, ``apb_*``, scan chain 15  north  0.360           0.48 um
+``clk_core``, ``rst_core_n``, ``scan_en``          north  0.585           0.96 um
+Scan chains 7 to 14, a group each                  north  0.650 to 0.970  0.96 um
+=================================================  =====  ==============  =========
+
+Signals route on M2 to M7, and clocks on M4 to M7. M8 and M9 carry only the
+supplies.
 
 Clock tree
 ----------
 
 Both clocks enter at the north edge. The tree builder places the buffers and
-balances the sinks, with its skew bounded in the flow's settings. The clock
-pins of the memories are taken off before the tree is built and hung on the
-register tree afterwards, with their clock gates raised to ``ICGx4`` and moved
-one level up, so that a 25 fF macro clock pin sees a sharp edge. The tree is
-built for at most 60 ps of slew at every clock pin. The figures of the last
-run stand in the run records.
+balances the sinks in leaf clusters of at most 24 sinks and 20 um diameter,
+with its skew bounded to 30 ps. The tree is built at the slow corner for at
+most 60 ps of slew at every clock pin, with its wires estimated on M5. The
+clock pins of the memories are taken off before the tree is built and hung on
+the register tree afterwards, with their clock gates raised to ``ICGx4`` and
+moved one level up, so that a 25 fF macro clock pin sees a sharp edge. A clock
+buffer that legalization moves out of every region is brought back to the
+centre of its loads and joins the region there. The figures of the last run
+stand in the run records.
 
 Power grid and IR drop
 ----------------------
 
-The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, M8 straps of
-1.6 um every 5.4 um between the M6 straps, and M9 straps of 1.6 um every
-10 um, placed so that each 16 um bump pad covers two straps of its own rail.
+The grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um
+every 5.4 um, M8 straps of 0.48 um every 5.4 um in the gaps between the M6
+straps, and M9 straps of 1.6 um every 10 um on each rail, VDD and VSS 5 um
+apart, placed so that each 16 um bump pad covers two straps of its own rail.
 M7 is left to signals, so M5 reaches M8 through stacked vias with a cut
-pitch of 0.078 um, and M8 reaches M9 with 0.114 um. Each memory gets M5
-straps over its M4 supply pins at a pitch set by its own density: 2.7 um over
-a 64x256 memory (about 5.7 mW, twice the block's average density) and a
-denser set over each register file (about 4.2 mW on a sixth of the area).
+pitch of 0.078 um, and M8 reaches M9 with 0.114 um. The M8 straps are kept at
+0.48 um because each stack takes its M6 and M7 pads from the M8 strap's
+width, and wider straps break the M6 maximum width (0.64 um) and the V7
+enclosure rule. Each memory gets M5 straps over its M4 supply pins at a pitch
+set by its own density: 2.7 um over a 64x256 memory (about 5.7 mW, twice the
+block's average density) and 1.08 um over each register file (about 4.2 mW on
+a sixth of the area, nine times the average).
 
 The bumps are the chip's: each rail has a bump every 50 um in x and y, the
 VSS bumps 25 um off in both, each on a 16 um pad over the M9 straps. The
@@ -435,6 +471,44 @@ The RTL is frozen. The outline derived from it at 46% utilization is a die
 of 328.32 x 164.16 um (53,897 um2) with a core of 324.00 x 159.84 um
 (51,788 um2), 2:1 with the long edge south. From here on an RTL change needs
 a reason from a report, a review or a failing test.
+
+Planned size
+------------
+
+The planned size at ``LANES = 4`` is about 90,000 cells, against about 48,000
+in the original plan, for the same function. The table gives the synthesis of
+the frozen RTL (``make synth``, ``build/synth/cells_by_unit.txt``) beside the
+original estimates, as the run record "Trial synthesis and lane count" lists
+them. Those estimates add up to about 47,000 cells.
+
+==============  =======  ======  ===================
+Unit            Cells    Flops   Original estimate
+==============  =======  ======  ===================
+Lane 0          13,175   2,926   8,500
+Lane 1          13,075   2,926   8,500
+Lane 2          13,125   2,926   8,500
+Lane 3          12,867   2,926   8,500
+LMS estimator   26,903   7,613   4,000
+ICI canceller   5,168    1,614   3,000
+Registers       3,634    1,120   1,500
+Corner turn     1,428    432     4,000
+Front end       211      99      600
+Top             578      14
+Total           90,164   22,596  47,000
+==============  =======  ======  ===================
+
+Three things account for most of the difference. Every ASAP7 flip-flop, the
+scan flip-flops included, has only an inverted output, and the equivalence
+checks need registers that keep their polarity, so an inverter follows the
+only output of every flip-flop, about 22,600 cells in all. Each lane keeps
+three 256-bit table words (for its next, forward and backward block), 768
+flip-flops a lane. The LMS estimator holds a ring of four windows and the ICI
+tap sets of the last eight epochs, and its accumulators are kept in carry-save
+form so that no carry chain runs long at 1 GHz.
+
+The sign-off size check allows 1.5 times the ceiling of the limits file
+(``cells = 96000``), that is 144,000 cells in the synthesized netlist, with
+buffers and ties not counted.
 
 Test mode
 ---------

@@ -8,7 +8,7 @@ synchronous, active-high reset ``rst`` from the core reset tree.
 ========================  ===================  ===============================================================
 Module                    Instance             Function
 ========================  ===================  ===============================================================
-``mapd``                  top                  Reset synchronizers and trees, unit instances
+``mapd``                  top                  Reset synchronizers, core reset tree, unit instances
 ``mapd_frontend``         ``u_frontend``       Pin registers, slicer, decision output registers at both ends
 ``mapd_ici``              ``u_ici``            ICI canceller with look-ahead of one symbol
 ``mapd_cornerturn``       ``u_cornerturn``     Block cutter and dealer, LLR collection and output ordering
