@@ -477,7 +477,8 @@ Planned size
 
 The planned size at ``LANES = 4`` is about 90,000 cells, against about 48,000
 in the original plan, for the same function. The table gives the synthesis of
-the frozen RTL (``make synth``, ``build/synth/cells_by_unit.txt``) beside the
+the frozen RTL (``make synth``, ``build/synth/cells_by_unit.txt``, whose total
+counts the nine macros) beside the
 original estimates, as the run record "Trial synthesis and lane count" lists
 them. Those estimates add up to about 47,000 cells.
 

@@ -19,7 +19,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 0.513
 
 # M8 straps fill the gaps between M6 straps
 # A stack from M5 to M8 lands on M6 between two M6 straps, so each M8 strap
-# is centred on a gap. The straps stay 0.48 um wide, because the stack's M6
+# lies in a gap. The straps stay 0.48 um wide, because the stack's M6
 # and M7 pads take the M8 strap's width, and 1.6 um straps broke the M6
 # maximum width (0.64 um) and the V7 enclosure rules.
 add_pdn_stripe -grid core -layer M8 -width 0.48 -pitch 5.4 -offset 2.423
@@ -47,8 +47,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # own density at the workload. A 64x256 memory draws about 5.7 mW (twice the
 # block's average density) and a 64x64 register file about 4.2 mW on a sixth
 # of that area (nine times the average). Its straps are 2.5 times as dense,
-# which keeps its drop close to that of the memories. The grid halo stays inside the row halo, so the rails next to a
-# macro still meet a strap.
+# which keeps its drop close to that of the memories. The grid halo stays
+# inside the row halo, so the rails next to a macro still meet a strap.
 define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE -halo 0.54
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
