@@ -19,21 +19,35 @@ TARGETS_DEF          ?= build/final/mapd.def
 CHECK_TARGETS_COMMAND = python3 scripts/check_targets.py --floorplan-db $(TARGETS_FLOORPLAN_DB) \
     --db-tool $(TARGETS_DB_TOOL) --netlist $(TARGETS_NETLIST) --def $(TARGETS_DEF)
 
-.PHONY: scan-shift check-targets own-checks
+# Clock insertion delay, skew and macro alignment at SS and FF
+CLOCK_DEF     ?= build/final/mapd.def
+CLOCK_SPEF_SS ?= build/handoff/mapd_ss.spef
+CLOCK_SPEF_FF ?= build/handoff/mapd_ff.spef
+CLOCK_SDC     ?= constraints/mapd_func.sdc
+CLOCK_TIMER   ?= $(or $(OPENROAD),openroad)
+CLOCK_WORK    ?= build/own/clock_tree
+CLOCK_TREE_COMMAND = python3 scripts/clock_tree.py --def $(CLOCK_DEF) --spef-ss $(CLOCK_SPEF_SS) \
+    --spef-ff $(CLOCK_SPEF_FF) --sdc $(CLOCK_SDC) --timer $(CLOCK_TIMER) --work $(CLOCK_WORK)
+
+.PHONY: scan-shift check-targets clock-tree own-checks
 scan-shift:
 	@$(SCAN_SHIFT_COMMAND)
 
 check-targets:
 	@$(CHECK_TARGETS_COMMAND)
 
-# Run all three, whatever fails, then sum up
+clock-tree:
+	@$(CLOCK_TREE_COMMAND)
+
+# Run all four, whatever fails, then sum up
 own-checks:
 	@failed=""; summary=""; \
-	for check in scan-shift reset-xcheck check-targets; do \
+	for check in scan-shift reset-xcheck check-targets clock-tree; do \
 	  case $$check in \
 	    scan-shift)    command='$(SCAN_SHIFT_COMMAND)' ;; \
 	    reset-xcheck)  command='$(RESET_XCHECK_COMMAND)' ;; \
 	    check-targets) command='$(CHECK_TARGETS_COMMAND)' ;; \
+	    clock-tree)    command='$(CLOCK_TREE_COMMAND)' ;; \
 	  esac; \
 	  echo "own-checks: running $$check"; \
 	  begin=$$(date +%s); \
