@@ -439,6 +439,76 @@ buffer that legalization moves out of every region is brought back to the
 centre of its loads and joins the region there. The figures of the last run
 stand in the run records.
 
+The macro clock pins are ``clk`` of each ``fakeram7_64x256`` and ``wclk`` and
+``rclk`` of each ``fakeregfile_64x64``, all on ``clk_core``. The trees of the
+final layout must meet the budgets below in ``func``, with the parasitics
+extracted from that layout. An arrival is taken midway between the early and
+the late arrival, as for the port budgets, because each derivation adds the
+on-chip variation itself.
+
+=======================================  ======================  ==============  ==============
+Figure                                   Clocks                  SS              FF
+=======================================  ======================  ==============  ==============
+Insertion delay, latest sink             ``clk_core``, ``pclk``  at most 400 ps  not held
+Skew over every register and macro pin   ``clk_core``, ``pclk``  at most 140 ps  at most 70 ps
+Macro clock pin against its registers    ``clk_core``            within 130 ps   within 60 ps
+=======================================  ======================  ==============  ==============
+
+The insertion delay is limited by the neighbor decisions. The top level aligns
+the slices to the mean clock arrival at their port registers, but a decision
+path runs from the tree of one slice into the tree of the next, and the two
+trees share nothing inside the slices. With 5% on-chip variation at each end,
+the path loses about 10% of the insertion delay, 40 ps at 400 ps. The 550 ps
+budgets of ``*_dec_out*`` and ``*_dec_in*`` leave 100 ps of the period between
+the two slices, so 60 ps remain for the top level's wire. The insertion delay
+is smaller at FF, so it is held at SS only.
+
+The skew is limited by what hold repair can add. The ECO repairs hold to a
+10 ps margin with ``BUFx2`` buffers, 12 ps each at FF and 26.5 ps at SS, and
+the soft keep-out on a macro's pin side leaves room for about five of them on
+an input. A macro clock pin must therefore be within five buffer delays of
+each register that launches into the macro or captures from it, and the skew
+over all sinks within five buffer delays and the margin. The registers of a
+macro are found by the timing fan-in of its inputs and the fan-out of its
+outputs. Registers on ``pclk`` are left out of that comparison, because the
+crossings have no hold check. ``make clock-tree`` prints each figure next to
+its budget at SS and FF and fails where one is over.
+
+Timing margins
+--------------
+
+The flow repairs against its own timing, and sign-off times the final layout
+again with its own extraction, one corner at a time. The flow's margins are set
+from the difference between the two, which the table gives for every routed
+run. Hold is the worse of the slow and fast corners.
+
+=====  =========  ==========================  ================  ================
+Run    Commit     Flow's last timing          Setup at SS (ps)  Hold (ps)
+                                              flow / sign-off   flow / sign-off
+=====  =========  ==========================  ================  ================
+4      aa872b1    after routing, estimated    +116.7 / +74.0    -33.2 / +11.3
+                  wires
+6      5df2808    ECO, extracted wires        +35.9 / +42.4     +12.3 / +10.0
+9      876ffc8    ECO, extracted wires        +11.3 / +22.0     +2.8 / +8.9
+=====  =========  ==========================  ================  ================
+
+Run 7 has the layout of run 9. With estimated wires the flow read setup 43 ps
+better than sign-off, so the last repair runs in the ECO on the routed layout
+with extracted wires. There the flow reads setup 6.5 to 10.7 ps worse than
+sign-off, which is on the safe side, so the flow keeps no setup margin
+(``SETUP_SLACK_MARGIN = 0``, and ``-setup_margin 0`` in the ECO). Its hold read
+up to 2.3 ps better than sign-off (run 6), so the ECO repairs hold to 10 ps
+(``MAPD_ECO_HOLD_MARGIN``), over four times that difference. Placement and the
+tree repair hold to 20 ps (``HOLD_SLACK_MARGIN``). Routing still takes up to
+27 ps of that (run 9 read -7.4 ps at the fast corner after routing), and the
+ECO repairs what it takes.
+
+The flow gives the same layout, byte for byte, from the same inputs at any
+thread count tried, so no margin is kept for a spread between identical runs.
+A small change of input moves the layout as a whole, and the worst slack with
+it, by up to 20 ps (runs 6 and 9, which differ only in the M8 strap width).
+Every change of the flow's inputs therefore gets a whole sign-off run.
+
 Power grid and IR drop
 ----------------------
 
