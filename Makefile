@@ -6,7 +6,7 @@ NETLIST   ?= $(BUILD)/synth/mapd.v
 SDC       ?= constraints/mapd_func.sdc
 OPENROAD  ?= openroad
 
-.PHONY: all outline place floorplan cts route eco gds power-sources signoff ci-flow check-floorplan picture ir-map clean-flow FORCE
+.PHONY: all outline place floorplan cts route eco gds power-sources signoff handoff ci-flow check-floorplan picture ir-map clean-flow FORCE
 all: place
 
 # Remove a stage's result when its recipe fails
@@ -37,6 +37,7 @@ $(STAMPS)/%.hash: FORCE
 -include tools/flow.mk
 -include tools/equiv.mk
 -include scripts/own_checks.mk
+-include scripts/handoff.mk
 
 # Build the netlist first, but let only its content count
 $(STAMPS)/outline.hash $(STAMPS)/floorplan.hash: | $(NETLIST)
@@ -138,14 +139,17 @@ doc/ir_map.png: $(IR_RESULTS)/VDD.voltage.csv $(IR_RESULTS)/VSS.voltage.csv scri
 	python3 scripts/ir_map.py --def $(FINAL_DIR)/mapd.def $(addprefix --lef ,$(MACRO_LEFS)) --ir $(IR_RESULTS) --output $@
 
 # Sign-off of the final layout
-# The command's verdict and the project's own checks both decide. SIGNOFF_FLAGS
-# takes --record for a run whose figures are to be kept.
+# The command's verdict, the hand-off views with their check, and the
+# project's own checks all decide. The views take their reports from the
+# sign-off run, and the clock tree check reads their parasitics. SIGNOFF_FLAGS
+# takes --record for a run whose figures are to be kept, or --release.
 SIGNOFF_FLAGS ?=
 signoff: gds signoff/mapd_power.toml
 	signoff run signoff/mapd.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); command=$$?; \
+	  $(MAKE) --no-print-directory handoff; views=$$?; \
 	  $(MAKE) --no-print-directory own-checks; own=$$?; \
-	  echo "signoff: command exit $$command, own checks exit $$own"; \
-	  [ $$command -eq 0 ] && [ $$own -eq 0 ]
+	  echo "signoff: command exit $$command, hand-off exit $$views, own checks exit $$own"; \
+	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ]
 
 # Continuous integration
 ci-flow: place check-floorplan
