@@ -23,6 +23,8 @@ Run    Record                          Commit     Stage reached    WNS (ps)  TNS
 10     ``07_whole_signoff.rst``        1c8150a    GDS, flow and    +31.0 to  0         n/a      0         n/a    53,897
                                                   own timing       +43.4
 11     ``07_whole_signoff.rst``        1c8150a    GDS, flow only   +20.3     0         +10.8    0         n/a    53,897
+12     ``08_release.rst``              8af9c87    GDS, release     +22.0     0         +8.9     0         0      53,897
+                                                  sign-off
 =====  ==============================  =========  ===============  ========  ========  =======  ========  =====  ==========
 
 Run 2's slack is the synthesis tool's own path report with ideal clocks and no
@@ -37,4 +39,5 @@ run whose figures ``runs/signoff.csv`` holds. Runs 10a to 10d change only the
 M8 strap width, and their setup is from a timer session with sign-off's
 extraction, not from sign-off. Run 11 moves the 64x256 memories' clock gates
 a second level up the tree, was judged on the flow's figures and was not
-adopted.
+adopted. Run 12 is the release run from a clean clone, with the sign-off
+command's release bars, the hand-off views and the own checks.
