@@ -490,13 +490,20 @@ Run    Commit     Flow's last timing          Setup at SS (ps)  Hold (ps)
                   wires
 6      5df2808    ECO, extracted wires        +35.9 / +42.4     +12.3 / +10.0
 9      876ffc8    ECO, extracted wires        +11.3 / +22.0     +2.8 / +8.9
+10a    1c8150a    ECO, extracted wires        +24.7 / +34.4     not timed
+10b    1c8150a    ECO, extracted wires        +20.6 / +31.0     not timed
+10c    0c0258b    ECO, extracted wires        +25.3 / +43.4     not timed
+10d    0c0258b    ECO, extracted wires        +33.3 / +43.1     not timed
 =====  =========  ==========================  ================  ================
 
-Run 7 has the layout of run 9. With estimated wires the flow read setup 43 ps
+Run 7 has the layout of run 9. Runs 10a to 10d change only the M8 strap width,
+and their second figure is a timer session with sign-off's extraction and
+setup, not a sign-off run. With estimated wires the flow read setup 43 ps
 better than sign-off, so the last repair runs in the ECO on the routed layout
 with extracted wires. There the flow reads setup 6.5 to 10.7 ps worse than
-sign-off, which is on the safe side, so the flow keeps no setup margin
-(``SETUP_SLACK_MARGIN = 0``, and ``-setup_margin 0`` in the ECO). Its hold read
+sign-off (9.7 to 18.1 ps in runs 10a to 10d), which is on the safe side, so
+the flow keeps no setup margin (``SETUP_SLACK_MARGIN = 0``, and
+``-setup_margin 0`` in the ECO). Its hold read
 up to 2.3 ps better than sign-off (run 6), so the ECO repairs hold to 10 ps
 (``MAPD_ECO_HOLD_MARGIN``), over four times that difference. Placement and the
 tree repair hold to 20 ps (``HOLD_SLACK_MARGIN``). Routing still takes up to
@@ -506,7 +513,8 @@ ECO repairs what it takes.
 The flow gives the same layout, byte for byte, from the same inputs at any
 thread count tried, so no margin is kept for a spread between identical runs.
 A small change of input moves the layout as a whole, and the worst slack with
-it, by up to 20 ps (runs 6 and 9, which differ only in the M8 strap width).
+it, over about 21 ps (+22.0 to +43.4 ps in runs 6, 9 and 10a to 10d, which
+differ only in the M8 strap width).
 Every change of the flow's inputs therefore gets a whole sign-off run.
 
 Power grid and IR drop

@@ -36,8 +36,9 @@ narrowed. DRC counts the markers beyond the classes that stock blocks break.
 Run 8 is three flow runs of one commit (two at 8 threads, one at 4), whose
 results are equal, with the flow's last figures. Run 9 is the whole sign-off
 run whose figures ``runs/signoff.csv`` holds. Runs 10a to 10d change only the
-M8 strap width, and their setup is from a timer session with sign-off's
-extraction, not from sign-off. Run 11 moves the 64x256 memories' clock gates
+M8 strap width in ``flow/pdn.tcl`` (of commits 1c8150a and 0c0258b, whose flow
+inputs differ in comments only), and their setup is from a timer session with
+sign-off's extraction, not from sign-off. Run 11 moves the 64x256 memories' clock gates
 a second level up the tree, was judged on the flow's figures and was not
 adopted. Run 12 is the release run from a clean clone, with the sign-off
 command's release bars, the hand-off views and the own checks.
