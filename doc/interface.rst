@@ -117,7 +117,7 @@ Address      Name                      Access  Bits                             
 ===========  ========================  ======  =========================================================================================  ==========
 0x000        ``CONTROL``               RW      0: ``FREEZE``, hold the taps                                                               0
 0x004        ``STEP``                  RW      3:0: ``SHIFT``, LMS step 2^-SHIFT                                                          6
-0x008        ``STATUS``                RO      0: ``CORE_READY``, 1: ``CONFIG_PENDING``                                                   0
+0x008        ``STATUS``                RO      0: ``CORE_READY``, 1: ``CONFIG_PENDING``, 2: ``OVERRUN`` (release 1.2)                     0
 0x00C        ``ID``                    RO      31:0: 0x4D415044                                                                           0x4D415044
 0x010        ``DISCARD_COUNT``         RO      31:0: spine valid cycles discarded before core ready                                       0
 0x014        ``PAIR_COUNT``            RO      31:0: block pairs dealt to the lanes                                                       0
@@ -137,6 +137,42 @@ not the core has received it. ``CONFIG_PENDING`` is 1 from a write until the
 core has captured a transfer that includes it. The counters belong to the core
 and are captured by the APB side continuously. While the core is in reset, a
 read returns the last value captured. A core reset clears them.
+
+Spine overrun
+^^^^^^^^^^^^^
+
+Release 1.2 adds ``OVERRUN`` (``STATUS`` bit 2). In release 1.1 the bit reads
+0. ``OVERRUN`` is set when the block loses or corrupts data because the spine
+broke its rate rule. The core sets it two ``clk_core`` cycles after the first
+cycle in which any of these happens:
+
+* a block is dealt to a lane that still holds two blocks, or a block has other
+  than 64 transfers
+* a sample, alpha word or LLR is written into a slot that has not been read
+* a forward write meets a full holding register, or an LLR write finds the
+  previous one still pending
+* a lane fetches the table word of an epoch, or the canceller uses the tap set
+  of an epoch, that has not been written yet
+* an LMS window is overwritten before its update ran, or a decision arrives
+  for a pair whose window is not held
+* a lane clears its metrics during a step, its backward pass runs out of
+  samples, or more LLR reads are outstanding than the lane accepts
+
+``OVERRUN`` stays set until a core reset clears it. An APB reset alone leaves
+it set in the core, like the counters, and the APB side receives it again with
+the next status transfer. It travels to the APB side in the status word that
+carries ``CORE_READY`` and the counters. A read returns 1 at most 16 ``pclk``
+cycles after the ``clk_core`` cycle of the loss, with both clocks at their
+nominal periods. While the core is in reset, and until its first status
+transfer after the reset, ``OVERRUN`` reads 0, so a read in the first cycle
+after a core reset returns 0.
+
+While the spine keeps its rate rule, ``OVERRUN`` is never set. If a read
+returns ``OVERRUN`` = 0, every LLR that left the block at least 16 ``pclk``
+cycles before that read is the C model's. After an overrun the LLRs are
+undefined until the next core reset. The block still accepts the spine, never
+stalls it, and completes every APB access. After the core reset it detects
+traffic as the C model does, with ``OVERRUN`` at 0.
 
 Configuration and resets
 ------------------------

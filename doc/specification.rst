@@ -739,3 +739,142 @@ ties the test enable of the gates that it infers low, and the scan swap
 connects each of them to ``scan_en``. The scan
 ports stand in the RTL with the outputs tied low. Scan flip-flops are swapped
 in after the floorplan and stitched by location after global placement.
+
+Overrun flag (release 1.2)
+--------------------------
+
+Release 1.2 adds ``OVERRUN`` (``STATUS`` bit 2, interface specification
+"Spine overrun") as a functional ECO on the final layout of release 1.1. The
+RTL and the scripts of 1.1 stay as they are, so ``make gds`` still builds the
+1.1 layout. The RTL change is ``eco/overrun_rtl.patch`` and the bench change
+``eco/overrun_tb.patch``, which ``make overrun-copy`` applies to a copy in
+``build/overrun/src``. ``make overrun`` synthesizes the copy, takes the
+changed logic into the final database of 1.1 and writes the 1.2 layout.
+
+Detection
+^^^^^^^^^
+
+The rate rule keeps every store of the block from being overrun. At the peak
+burst a lane is offered a block every 125.75 cycles for 120 cycles of work,
+the table and tap epochs are written over 100 cycles before their use, and the
+LMS estimator finishes an update before its window slot comes round again.
+The front end, the canceller and the dealing side of the corner turn take one
+valid cycle per cycle at any rate and hold nothing that a faster spine could
+overwrite, and the LLR buffer of the corner turn reads the lanes under credit.
+A spine that breaks the rule can therefore lose data only in these stores:
+
+==================================  =================================================  =========
+Store                               Condition that loses or corrupts data              Unit
+==================================  =================================================  =========
+Lane block queue (two blocks)       a first sample arrives while two blocks are held   lane
+Sample and LLR register file        a sample or LLR write to a slot not yet read       lane
+Alpha memory and holding register   an alpha write over an unread word, or a forward   lane
+                                    write that meets a full holding register
+LLR write path                      an LLR write while the previous one is pending     lane
+Branch table                        a fetch of an epoch that is not written yet        lane
+ICI tap sets                        a tap set used before its epoch is written         canceller
+LMS window ring (four windows)      a window overwritten before its update ran         estimator
+==================================  =================================================  =========
+
+Release 1.1 asserts against each of these conditions in simulation, together
+with the lanes' checks of their own sequencing (a block of other than 64
+transfers, metrics cleared during a step, a backward pass without samples,
+too many LLR reads outstanding). Release 1.2 turns these assertions into
+logic. Each lane, the canceller and the estimator register the OR of their
+conditions in one flip-flop, and the register file keeps the OR of these six
+flags in ``overrun`` until a core reset. The flag is therefore set
+two cycles after the first write or read that loses data, and before the LLR
+that the loss corrupts can leave, because that LLR is computed from the store
+after the loss. It is complete, because every condition under which a store
+can lose data is one of the terms. While the rule holds, none of the
+conditions occurs, because the lane schedule and the epoch lag are derived
+for the peak burst. The release 1.1 assertions, which test the same
+conditions, never fired in any run, and the bench of 1.2 reads ``OVERRUN`` =
+0 at the end of every run that keeps the rule. In the bench a spine of 58
+valid cycles in 64 still leaves every LLR exact and ``OVERRUN`` at 0, while 59
+in 64 overwrites an LLR slot after about 2,700 cycles. The block therefore
+sustains less than the 3.73 LLRs a cycle of the lane schedule (59.7 valid
+cycles in 64), because of the lanes' stalls, but more than the rule.
+
+Two terms compare epochs on five bits, where the assertions used sixteen.
+While the rule holds, ``updates_done`` leads the epoch of a late table fetch
+and of the canceller's tap set by 0 to 7. The first early use makes the
+difference -1, and five bits tell -1 from 0 to 7. This keeps 11 long nets per
+lane from the estimator out of the patch. The estimator's other assertion, a
+decision of a pair whose window is not in its slot, gets no term. A window is
+released only after the last decision of its pair, so a decision can find its
+slot free or holding another pair only after the window was overwritten, which
+the capture term has already flagged. The check needed the 32 flip-flops of
+the window pair numbers, which release 1.1 kept for simulation only.
+
+``overrun`` joins the status word that carries ``CORE_READY`` and the
+counters (``status_held`` bit 129) and crosses to ``pclk`` with it, as held
+data qualified by the synchronized request. The APB side keeps its copy in
+``status_overrun`` and, like the ready bit, clears it while the core is not
+alive, so that a read in the first cycle after a core reset shows 0. The
+worst case from the loss to a read that returns 1 is one whole status
+transfer and the capture of the next (about 68 ns at the nominal periods),
+which the interface specification rounds up to 16 ``pclk`` cycles.
+
+Size and placement
+^^^^^^^^^^^^^^^^^^
+
+Synthesis of the patched copy, with the settings of 1.1 (``make
+overrun-synth``), has 19 flip-flops more than 1.1:
+
+=====================  ==========================================================  ==========
+Unit                   New flip-flops                                              Cone cells
+=====================  ==========================================================  ==========
+Each lane (four)       ``overrun``, ``llr_read_block[1]``,                         180 to 202
+                       ``receive_transfers[6]``
+Canceller              ``overrun``, ``tap_epoch[3]``, ``tap_epoch[4]``             17
+Estimator              ``overrun``                                                 58
+Registers and top      ``overrun``, ``status_held[129]``, ``status_overrun``       105
+=====================  ==========================================================  ==========
+
+``llr_read_block[1]``, ``receive_transfers[6]`` and the upper ``tap_epoch``
+bits are RTL registers that 1.1 synthesized away, because only assertions
+read them. The ECO takes from the patched netlist the cone of logic in front
+of each new register and of the one register whose next state changes
+(``apb_prdata[2]``), down to registers, ports and macros, and finds 293 of
+these cells already in the 1.1 netlist with the same function on the same
+nets. It adds the other 937, and removes the 15 cells of the old bit 2 read
+path that are left without a load (``scripts/eco_patch.py``).
+
+Each new cell is placed at the centre of the cells that drive it and of those
+that it drives, and legalized with every start cell locked. Each new register
+is placed beside a register of 1.1 whose clock branch it takes. A register
+that is clocked straight from its clock takes the branch of the nearest
+register on an ungated branch of the same clock, outside the synchronizers. A
+register of a gated bank (``receive_transfers[6]``, ``status_held[129]``)
+takes the branch of a register of its own bank, behind the same gate. No clock
+buffer or gate is added or moved. Each new register goes into the scan chain
+of that neighbour, just ahead of it, so chain 15 gains ``status_overrun`` and
+the ``clk_core`` chains gain the other 18.
+
+After the incremental route, the repair is limited to the new cells: start
+cells are not sized, moved or removed, and the repair adds buffers and sizes
+only cells of the patch.
+
+ECO targets
+^^^^^^^^^^^
+
+The ECO has its own targets on top of every target of release 1.1, as goals
+of its sign-off configuration on the figures of the frozen check:
+
+=================================  ==============  =================================================
+Figure                             Target          Reason
+=================================  ==============  =================================================
+Cells added                        at most 1,400   956 cells of the patch, and up to 40% more for
+                                                   the repair buffers
+Start cells moved                  0               every start cell stays where it is
+Start cells removed                at most 15      the old read path of ``apb_prdata[2]``
+Nets rerouted                      at most 2,500   the nets of the patch's cells and of the
+                                                   repair buffers
+Clock tree                         unchanged       only the 19 new registers join existing branches
+Port-register skew at SS           at most 48.6    1.1 has 48.1 ps against the 50 ps limit, and
+                                   ps              the ECO touches no branch of a port register
+Clock insertion at SS              at most 397.2   1.1 has 396.7 ps against the 400 ps limit
+                                   ps
+Power at the workload              at most 88 mW   the goal of release 1.1
+=================================  ==============  =================================================
