@@ -6,7 +6,8 @@ NETLIST   ?= $(BUILD)/synth/mapd.v
 SDC       ?= constraints/mapd_func.sdc
 OPENROAD  ?= openroad
 
-.PHONY: all outline place floorplan cts route eco gds power-sources signoff handoff ci-flow check-floorplan picture ir-map enable-activity clean-flow FORCE
+.PHONY: all outline place floorplan cts route eco gds power-sources signoff signoff-base handoff ci-flow check-floorplan picture ir-map enable-activity clean-flow FORCE
+.PHONY: overrun-copy overrun-synth overrun overrun-function
 all: place
 
 # Remove a stage's result when its recipe fails
@@ -138,17 +139,100 @@ ir-map: doc/ir_map.png
 doc/ir_map.png: $(IR_RESULTS)/VDD.voltage.csv $(IR_RESULTS)/VSS.voltage.csv scripts/ir_map.py scripts/indexed_png.py
 	python3 scripts/ir_map.py --def $(FINAL_DIR)/mapd.def $(addprefix --lef ,$(MACRO_LEFS)) --ir $(IR_RESULTS) --output $@
 
-# Sign-off of the final layout
+# Overrun ECO, release 1.2
+# Release 1.1 stays frozen and builds as above. The ECO patches a copy of its
+# RTL, bench and design description, synthesizes the copy, and edits the final
+# layout of 1.1 into the layout of 1.2 (flow variant overrun).
+OVERRUN_DIR       := $(BUILD)/overrun
+OVERRUN_SRC       := $(OVERRUN_DIR)/src
+OVERRUN_PATCHES   := eco/overrun_rtl.patch eco/overrun_tb.patch
+OVERRUN_SYNTH     := $(OVERRUN_DIR)/synth/mapd.v
+OVERRUN_EDIT      := $(OVERRUN_DIR)/eco
+OVERRUN_RESULTS   := $(FLOW_DIR)/results/asap7/mapd/overrun
+OVERRUN_FINAL     := $(OVERRUN_DIR)/final
+OVERRUN_LEFS      := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+                     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
+OVERRUN_COPY_INPUTS  = design.json $(RTL_FILES) tb/mapd_tb.sv $(OVERRUN_PATCHES) scripts/eco_copy.py
+OVERRUN_PATCH_INPUTS = $(OVERRUN_SYNTH) $(FINAL_DIR)/mapd.v scripts/eco_patch.py
+OVERRUN_EDIT_INPUTS  = $(OVERRUN_EDIT)/patch.tcl $(FINAL_DIR)/mapd.def flow/overrun_eco.tcl flow/release_scan_enable.tcl
+OVERRUN_FINAL_INPUTS = $(GDS_INPUTS) scripts/eco_chains.py $(PLACE_DIR)/chains.txt
+
+# Patched copy of the RTL and bench
+overrun-copy: $(OVERRUN_SRC)/design.json
+$(OVERRUN_SRC)/design.json: $(STAMPS)/overrun_copy.hash
+	python3 scripts/eco_copy.py --copy $(OVERRUN_SRC) $(addprefix --patch ,$(OVERRUN_PATCHES))
+
+# Synthesis of the copy, with the settings of the base
+overrun-synth: $(OVERRUN_SRC)/design.json
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(OVERRUN_DIR)/synth STAMPS=$(OVERRUN_DIR)/stamps \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(OVERRUN_SRC)/design.json"))["files"]))')"
+
+# Patch of the final netlist: the new registers and the cones that they read
+$(STAMPS)/overrun_patch.hash: | overrun-synth $(FINAL_DIR)/mapd.gds
+$(OVERRUN_EDIT)/patch.tcl: $(STAMPS)/overrun_patch.hash
+	mkdir -p $(OVERRUN_EDIT)
+	python3 scripts/eco_patch.py --base $(FINAL_DIR)/mapd.v --new $(OVERRUN_SYNTH) $(addprefix --lef ,$(OVERRUN_LEFS)) \
+	  --tcl $@.tmp --report $(OVERRUN_EDIT)/patch_report.txt
+	mv $@.tmp $@
+
+# Edit of the routed layout of 1.1
+$(STAMPS)/overrun_edit.hash: | $(OVERRUN_EDIT)/patch.tcl
+$(OVERRUN_RESULTS)/5_route.odb: $(STAMPS)/overrun_edit.hash
+	rm -rf $(OVERRUN_RESULTS) $(FLOW_DIR)/logs/asap7/mapd/overrun $(FLOW_DIR)/reports/asap7/mapd/overrun
+	mkdir -p $(OVERRUN_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(OVERRUN_RESULTS)/eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(OVERRUN_RESULTS)/eco_start.sdc
+	$(FLOW) FLOW_VARIANT=overrun MAPD_OVERRUN_DIR=$(CURDIR)/$(OVERRUN_EDIT) MAPD_OVERRUN_PATCH=$(CURDIR)/$(OVERRUN_EDIT)/patch.tcl \
+	  RUN_SCRIPT=$(CURDIR)/flow/overrun_eco.tcl RUN_LOG_NAME_STEM=5_5_overrun run
+	cp $(FLOW_RESULTS)/5_route.sdc $(OVERRUN_RESULTS)/5_route.sdc
+
+# Final report, layout and scan chains of 1.2
+overrun: $(OVERRUN_FINAL)/mapd.gds
+$(OVERRUN_FINAL)/mapd.gds: $(OVERRUN_RESULTS)/5_route.odb $(STAMPS)/overrun_final.hash
+	rm -rf $(OVERRUN_FINAL) $(OVERRUN_RESULTS)/6_*
+	$(FLOW) FLOW_VARIANT=overrun do-finish do-gds
+	mkdir -p $(OVERRUN_FINAL)
+	cp $(OVERRUN_RESULTS)/6_final.def $(OVERRUN_FINAL)/mapd.def
+	cp $(OVERRUN_RESULTS)/6_final.v $(OVERRUN_FINAL)/mapd.v
+	python3 scripts/eco_chains.py --chains $(PLACE_DIR)/chains.txt --inserts $(OVERRUN_EDIT)/chain_inserts.txt \
+	  --output $(OVERRUN_FINAL)/chains.txt
+	python3 scripts/gds_write.py $(OVERRUN_RESULTS)/6_final.gds $@
+
+# Bench, coverage and mutants of the patched copy
+overrun-function: overrun-copy
+	signoff run signoff/mapd_overrun.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) \
+	  --out $(OVERRUN_DIR)/signoff_function
+
+# Sign-off of release 1.2, the ECO's layout
+# The ECO keeps at least half of each clock margin of 1.1, so the insertion
+# delay at SS may reach 398 ps (1.1: 396.7 ps against 400 ps).
+export CLOCK_INSERTION_BUDGET
 # The command's verdict, the hand-off views with their check, and the
 # project's own checks all decide. The views take their reports from the
 # sign-off run, and the clock tree check reads their parasitics. SIGNOFF_FLAGS
 # takes --record for a run whose figures are to be kept, or --release.
 SIGNOFF_FLAGS ?=
-signoff: gds signoff/mapd_power.toml
+OVERRUN_VIEWS = HANDOFF_DIR=$(OVERRUN_DIR)/handoff HANDOFF_FINAL_DIR=$(OVERRUN_FINAL) \
+  HANDOFF_DB=$(OVERRUN_RESULTS)/6_final.odb SIGNOFF_DIR=$(BUILD)/signoff/mapd-overrun
+OVERRUN_OWN = SCAN_NETLIST=$(OVERRUN_FINAL)/mapd.v SCAN_CHAINS=$(OVERRUN_FINAL)/chains.txt \
+  SCAN_WORK=$(OVERRUN_DIR)/own/scan_shift RESET_XCHECK_RTL_DIR=$(OVERRUN_SRC)/rtl \
+  TARGETS_NETLIST=$(OVERRUN_FINAL)/mapd.v TARGETS_DEF=$(OVERRUN_FINAL)/mapd.def \
+  CLOCK_DEF=$(OVERRUN_FINAL)/mapd.def CLOCK_SPEF_SS=$(OVERRUN_DIR)/handoff/mapd_ss.spef \
+  CLOCK_SPEF_FF=$(OVERRUN_DIR)/handoff/mapd_ff.spef CLOCK_WORK=$(OVERRUN_DIR)/own/clock_tree \
+  CLOCK_INSERTION_BUDGET=398
+signoff: overrun signoff/mapd_power.toml
+	signoff run signoff/mapd_overrun.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); command=$$?; \
+	  $(MAKE) --no-print-directory handoff $(OVERRUN_VIEWS); views=$$?; \
+	  $(MAKE) --no-print-directory own-checks $(OVERRUN_OWN); own=$$?; \
+	  echo "signoff: release 1.2, command exit $$command, hand-off exit $$views, own checks exit $$own"; \
+	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ]
+
+# Sign-off of release 1.1, the frozen base layout
+signoff-base: gds signoff/mapd_power.toml
 	signoff run signoff/mapd.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); command=$$?; \
 	  $(MAKE) --no-print-directory handoff; views=$$?; \
 	  $(MAKE) --no-print-directory own-checks; own=$$?; \
-	  echo "signoff: command exit $$command, hand-off exit $$views, own checks exit $$own"; \
+	  echo "signoff: release 1.1, command exit $$command, hand-off exit $$views, own checks exit $$own"; \
 	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ]
 
 # Share of cycles in which each clock gate is open at the workload

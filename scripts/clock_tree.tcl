@@ -214,7 +214,11 @@ say "arrivals at [dict size $arrivals] clock pins"
 # Measure insertion delay and skew of each clock
 # The skew budget is five hold buffers (BUFx2, 12 ps at FF and 26.5 ps at SS)
 # and the ECO's 10 ps hold margin, in the delays of the corner that is timed.
+# An ECO may hold the insertion delay to a tighter budget of its own.
 set insertion_budget 400
+if {[info exists ::env(CLOCK_INSERTION_BUDGET)] && $::env(CLOCK_INSERTION_BUDGET) ne ""} {
+  set insertion_budget $::env(CLOCK_INSERTION_BUDGET)
+}
 set skew_budget [dict get {SS 140 FF 70} $corner]
 foreach clock $clocks {
   set ranked [lsort -real -index 1 [lmap name [dict keys [dict get $sinks $clock]] {list $name [dict get $arrivals $name]}]]
