@@ -235,3 +235,93 @@ register behind it. The equivalence checks prove this. The gate's enable hold
 at FF (+44 ps from a free register), the memories against their registers,
 the ``pclk`` gates and the held-word crossings were also checked without a
 fault. The recomputed power prediction was 77.0 to 77.8 mW.
+
+Overrun ECO review
+------------------
+
+The plan of release 1.2 (specification, "Overrun flag (release 1.2)", and
+the interface specification, "Spine overrun") was read against the change
+request with the RTL patch and the ECO scripts, working concrete cases
+through them, and with sign-off's ``clocks`` check on the first ECO layout and
+on the 1.1 layout. Runs are named as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The chain list of the ECO flipped the scan-out field of each chain
+       header that took a new register, in place of the output polarity, so
+       the scan shift check could not read it and chains 2, 6, 12, 13 and 15
+       had the wrong output polarity.
+     - serious
+     - ``scripts/eco_chains.py`` sets the polarity from the chain's length
+       and stops on any stage whose polarity does not follow its position
+       (seen to fail on a list with one flag flipped).
+     - ``make own-checks`` scan shift of all 16 chains on the 1.2 netlist,
+       runs 17 and 18
+   * - E2
+     - The first ECO layout raised the port-register skew at SS from 48.1 to
+       49.8 ps and the latest clock pin from 397.0 to 399.2 ps (sign-off's
+       ``clocks`` check on both layouts). New registers took the leaves of
+       port registers (``u_frontend.discard``, ``apb_prdata``), and new and
+       rerouted signal wires ran beside the clock branch of the latest pins.
+     - serious
+     - New registers take no leaf of a port register and no leaf under a
+       parent of the latest pins. The lanes' epoch check moved to the
+       estimator, which sees every table fetch, so no long net runs from the
+       estimator to the lanes. See the run record for what held the margins.
+     - Sign-off ``clocks`` and ``goals`` (port skew), ``make clock-tree``
+       (insertion), runs 16a to 16e, 17 and 18
+   * - E3
+     - The specification, the sign-off goals and the own clock check held the
+       margins to three different numbers, so a layout between them passed
+       every check and broke the specification.
+     - moderate
+     - One rule, derived once in the specification: the ECO keeps at least
+       half of each margin (port skew at most 49.0 ps, insertion at most 398
+       ps), in the goals and the own check alike.
+     - Sign-off ``goals``, ``make clock-tree``, runs 17 and 18
+   * - E4
+     - A read held through an APB reset completes with ``OVERRUN`` = 0 and
+       ``CORE_READY`` = 0 while the core holds the flag, which broke the
+       stated guarantee that a read of 0 vouches for earlier LLRs.
+     - moderate
+     - The interface specification counts ``OVERRUN`` only in a read that
+       also returns ``CORE_READY`` = 1. The bench clears stored LLR lines
+       only on such reads, and fails any read of ``OVERRUN`` = 1 with
+       ``CORE_READY`` = 0.
+     - Bench run ``endstream`` with ``+overrun=sustained`` (APB reset during
+       the overrun), every run's ``STATUS`` reads
+   * - E5
+     - In the first cycles of a core reset ``OVERRUN`` still read 1 while
+       ``CORE_READY`` read 0, one ``pclk`` cycle apart, because only the ready
+       bit was masked with the alive level in the read.
+     - minor
+     - The read masks ``OVERRUN`` with the alive level as well, and the
+       interface specification gives the 5 ``pclk`` cycles after
+       ``rst_core_n`` falls.
+     - Bench runs with ``+overrun`` (read in the first cycle after the core
+       reset, and the invariant on every read)
+   * - E6
+     - A loss followed by a core reset within 16 ``pclk`` cycles clears the
+       flag before any read shows it, while the corrupted LLR has left.
+     - minor
+     - The interface specification limits the guarantee to LLRs that left
+       after the last core reset.
+     - Reading of the interface specification
+
+The review found the resets sound (every unit's reset flip-flop loads the
+same root on one edge, so no flag survives or is lost across unit
+boundaries), the crossing of ``status_held[129]`` qualified like the rest of
+the status word with no new unsynchronized path, and the latency bound of 16
+``pclk`` cycles exact (70 ns to the capture, 80 ns to the end of the read).
+It recomputed the epoch leads as 0 to 5 at the lanes and 0 to 6 at the
+canceller, inside the 0 to 7 that the five-bit compares allow, found no store
+that a faster spine can corrupt without one of the terms, and found the scan
+insertion points off every chain head and tail.

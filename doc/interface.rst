@@ -161,18 +161,26 @@ cycle in which any of these happens:
 ``OVERRUN`` stays set until a core reset clears it. An APB reset alone leaves
 it set in the core, like the counters, and the APB side receives it again with
 the next status transfer. It travels to the APB side in the status word that
-carries ``CORE_READY`` and the counters. A read returns 1 at most 16 ``pclk``
-cycles after the ``clk_core`` cycle of the loss, with both clocks at their
-nominal periods. While the core is in reset, and until its first status
-transfer after the reset, ``OVERRUN`` reads 0, so a read in the first cycle
-after a core reset returns 0.
+carries ``CORE_READY`` and the counters, and the APB side masks both bits with
+the same level of core activity. A read returns 1 at most 16 ``pclk`` cycles
+after the ``clk_core`` cycle of the loss, with both clocks at their nominal
+periods.
+
+``OVERRUN`` counts only in a read that also returns ``CORE_READY`` = 1. Both
+bits read 0 from at most 5 ``pclk`` cycles after ``rst_core_n`` falls until
+the core is ready again, and after an APB reset until the next status transfer
+has arrived, so a read in the first cycle after a core reset returns 0. No
+read returns ``OVERRUN`` = 1 with ``CORE_READY`` = 0.
 
 While the spine keeps its rate rule, ``OVERRUN`` is never set. If a read
-returns ``OVERRUN`` = 0, every LLR that left the block at least 16 ``pclk``
-cycles before that read is the C model's. After an overrun the LLRs are
-undefined until the next core reset. The block still accepts the spine, never
-stalls it, and completes every APB access. After the core reset it detects
-traffic as the C model does, with ``OVERRUN`` at 0.
+returns ``OVERRUN`` = 0 and ``CORE_READY`` = 1, every LLR that left the block
+after the last core reset and at least 16 ``pclk`` cycles before that read is
+the C model's. A core reset within 16 ``pclk`` cycles of a loss can clear the
+flag before any read shows it, which is why the rule starts at the last core
+reset. After an overrun the LLRs are undefined until the next core reset. The
+block still accepts the spine, never stalls it, and completes every APB
+access. After the core reset it detects traffic as the C model does, with
+``OVERRUN`` at 0.
 
 Configuration and resets
 ------------------------

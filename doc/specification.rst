@@ -771,7 +771,7 @@ Sample and LLR register file        a sample or LLR write to a slot not yet read
 Alpha memory and holding register   an alpha write over an unread word, or a forward   lane
                                     write that meets a full holding register
 LLR write path                      an LLR write while the previous one is pending     lane
-Branch table                        a fetch of an epoch that is not written yet        lane
+Branch table                        a fetch of an epoch that is not written yet        estimator
 ICI tap sets                        a tap set used before its epoch is written         canceller
 LMS window ring (four windows)      a window overwritten before its update ran         estimator
 ==================================  =================================================  =========
@@ -797,10 +797,13 @@ sustains less than the 3.73 LLRs a cycle of the lane schedule (59.7 valid
 cycles in 64), because of the lanes' stalls, but more than the rule.
 
 Two terms compare epochs on five bits, where the assertions used sixteen.
-While the rule holds, ``updates_done`` leads the epoch of a late table fetch
-and of the canceller's tap set by 0 to 7. The first early use makes the
-difference -1, and five bits tell -1 from 0 to 7. This keeps 11 long nets per
-lane from the estimator out of the patch. The estimator's other assertion, a
+While the rule holds, ``updates_done`` leads the epoch of a table fetch and of
+the canceller's tap set by 0 to 7. The first early use makes the difference
+negative by one or two, and five bits tell that from 0 to 7. The lanes
+asserted the table check themselves, but every fetch passes through the
+estimator's table port with the epoch's low five bits in its address, so the
+estimator makes the check at the grant. That keeps the patch's wires inside
+each unit, with no net from the estimator to the lanes. The estimator's other assertion, a
 decision of a pair whose window is not in its slot, gets no term. A window is
 released only after the last decision of its pair, so a decision can find its
 slot free or holding another pair only after the window was overwritten, which
@@ -811,7 +814,8 @@ the window pair numbers, which release 1.1 kept for simulation only.
 counters (``status_held`` bit 129) and crosses to ``pclk`` with it, as held
 data qualified by the synchronized request. The APB side keeps its copy in
 ``status_overrun`` and, like the ready bit, clears it while the core is not
-alive, so that a read in the first cycle after a core reset shows 0. The
+alive and masks it with the alive level in the read, so that both bits fall
+together at a core reset and a read in the first cycle after it shows 0. The
 worst case from the loss to a read that returns 1 is one whole status
 transfer and the capture of the next (about 68 ns at the nominal periods),
 which the interface specification rounds up to 16 ``pclk`` cycles.
@@ -825,20 +829,20 @@ overrun-synth``), has 19 flip-flops more than 1.1:
 =====================  ==========================================================  ==========
 Unit                   New flip-flops                                              Cone cells
 =====================  ==========================================================  ==========
-Each lane (four)       ``overrun``, ``llr_read_block[1]``,                         180 to 202
+Each lane (four)       ``overrun``, ``llr_read_block[1]``,                         173 to 195
                        ``receive_transfers[6]``
-Canceller              ``overrun``, ``tap_epoch[3]``, ``tap_epoch[4]``             17
-Estimator              ``overrun``                                                 58
-Registers and top      ``overrun``, ``status_held[129]``, ``status_overrun``       105
+Canceller              ``overrun``, ``tap_epoch[3]``, ``tap_epoch[4]``             19
+Estimator              ``overrun``                                                 9
+Registers and top      ``overrun``, ``status_held[129]``, ``status_overrun``       108
 =====================  ==========================================================  ==========
 
 ``llr_read_block[1]``, ``receive_transfers[6]`` and the upper ``tap_epoch``
 bits are RTL registers that 1.1 synthesized away, because only assertions
 read them. The ECO takes from the patched netlist the cone of logic in front
 of each new register and of the one register whose next state changes
-(``apb_prdata[2]``), down to registers, ports and macros, and finds 293 of
+(``apb_prdata[2]``), down to registers, ports and macros, and finds 313 of
 these cells already in the 1.1 netlist with the same function on the same
-nets. It adds the other 937, and removes the 15 cells of the old bit 2 read
+nets. It adds the other 857, and removes the 15 cells of the old bit 2 read
 path that are left without a load (``scripts/eco_patch.py``).
 
 Each new cell is placed at the centre of the cells that drive it and of those
@@ -848,13 +852,23 @@ that is clocked straight from its clock takes the branch of the nearest
 register on an ungated branch of the same clock, outside the synchronizers. A
 register of a gated bank (``receive_transfers[6]``, ``status_held[129]``)
 takes the branch of a register of its own bank, behind the same gate. No clock
-buffer or gate is added or moved. Each new register goes into the scan chain
+buffer or gate is added or moved, but a leaf that takes a new sink is routed
+again, and its load grows by the sink and its wire. That moves the leaf's
+sinks and, a little, the other leaves of its parent. So that the ECO keeps the
+clock margins of 1.1, a new register takes no leaf that clocks a register at a
+port, no leaf under a parent of such leaves (where the clock has any other
+leaf), and no leaf under a parent whose latest sink lies within 15 ps of the
+latest sink of the tree, in the ECO's own timing at the start. Each new register goes into the scan chain
 of that neighbour, just ahead of it, so chain 15 gains ``status_overrun`` and
 the ``clk_core`` chains gain the other 18.
 
-After the incremental route, the repair is limited to the new cells: start
-cells are not sized, moved or removed, and the repair adds buffers and sizes
-only cells of the patch.
+The patch's nets, and the start nets that gain a pin and are routed again,
+are routed on M2 to M5. The trunks of the clock tree run on M6 and M7, and in
+the first ECO layouts new wires on the tracks beside them added about 0.6 fF
+to each of three nets on the branch of the latest clock pin (the alpha memory
+of lane 3), which moved that pin 2.7 ps later. After the incremental route, the
+repair is limited to the new cells: start cells are not sized, moved or
+removed, and the repair adds buffers and sizes only cells of the patch.
 
 ECO targets
 ^^^^^^^^^^^
@@ -865,16 +879,16 @@ of its sign-off configuration on the figures of the frozen check:
 =================================  ==============  =================================================
 Figure                             Target          Reason
 =================================  ==============  =================================================
-Cells added                        at most 1,400   956 cells of the patch, and up to 40% more for
+Cells added                        at most 1,250   876 cells of the patch, and up to 40% more for
                                                    the repair buffers
 Start cells moved                  0               every start cell stays where it is
 Start cells removed                at most 15      the old read path of ``apb_prdata[2]``
 Nets rerouted                      at most 2,500   the nets of the patch's cells and of the
                                                    repair buffers
 Clock tree                         unchanged       only the 19 new registers join existing branches
-Port-register skew at SS           at most 48.6    1.1 has 48.1 ps against the 50 ps limit, and
-                                   ps              the ECO touches no branch of a port register
-Clock insertion at SS              at most 397.2   1.1 has 396.7 ps against the 400 ps limit
-                                   ps
+Port-register skew at SS           at most 49.0    half the margin of 1.1, which has 48.1 ps
+                                   ps              against the 50 ps limit
+Clock insertion at SS              at most 398 ps  half the margin of 1.1, which has 396.7 ps
+                                                   against the 400 ps limit
 Power at the workload              at most 88 mW   the goal of release 1.1
 =================================  ==============  =================================================

@@ -60,8 +60,11 @@ did in release 1.1.
 
 Every ``STATUS`` read also checks bit 2. While the spine keeps its rule, a
 read of ``OVERRUN`` = 1 fails the run, and each run reads ``STATUS`` once more
-at its end and requires ``OVERRUN`` = 0. The checker of the spine rule at the
-pins is waived only while an overrun phase drives the spine over the rule.
+at its end and requires ``OVERRUN`` = 0. A read of ``OVERRUN`` = 1 with
+``CORE_READY`` = 0 fails every run, because the APB side masks both bits with
+the same alive level and the APB reset clears both. The checker of the spine
+rule at the pins is waived only while an overrun phase drives the spine over
+the rule.
 
 =============================================================  ====================================================
 Run                                                            Overrun phase
@@ -83,20 +86,22 @@ Run                                                            Overrun phase
 =============================================================  ====================================================
 
 The spine keeps running, and every access must complete, for the whole time
-that ``OVERRUN`` is set. Once a read has returned 1, every later read must
-return 1 until the next core reset, except in the window after an APB reset
-before the next status transfer has arrived.
+that ``OVERRUN`` is set. A read with ``CORE_READY`` = 0 tells nothing about
+``OVERRUN``, so the two rules that follow take only reads that return
+``CORE_READY`` = 1. Once a read has returned ``OVERRUN`` = 1, every later read
+must return 1 until the next core reset, except while the bench polls for the
+flag after an APB reset, which has its own bound below.
 
 The C model does not model an overrun, so in an overrun phase the LLR lines
 are stored as they leave and are judged by the ``STATUS`` reads. A line is
 compared with the case's line only once a read that returned ``OVERRUN`` = 0
-has completed at least 16 ``pclk`` cycles (80 ns) after the ``clk_core`` edge
-that launched the line. After the first read of 1 no further line is
-compared. A compared mismatch, or a compared line beyond the case's output,
-fails the run. At the end of a burst phase the bench waits for the LLRs and
-600 quiet cycles and reads ``STATUS`` again. If ``OVERRUN`` is still 0, every
-line must have left and matched, and the counters must read as for a normal
-case. The log names the outcome.
+and ``CORE_READY`` = 1 has completed at least 16 ``pclk`` cycles (80 ns) after
+the ``clk_core`` edge that launched the line. After the first read of 1 no
+further line is compared. A compared mismatch, or a compared line beyond the
+case's output, fails the run. At the end of a burst phase the bench waits for
+the LLRs and 600 quiet cycles and reads ``STATUS`` again. If ``OVERRUN`` is
+still 0, every line must have left and matched, and the counters must read as
+for a normal case. The log names the outcome.
 
 ============================================  ====================  ==============================================
 Bound                                         Value                 Source
@@ -123,3 +128,15 @@ from the pins to the lane, 2 cycles to set the flag, 16 ``pclk`` cycles (80
 1912 cycles, which is rounded up to 1920.
 
 The bench's other limits are those of release 1.1, in ``tb/README.rst``.
+
+Each new check was seen to fail on a deliberately broken copy of the patched
+RTL: the flag stuck at 0, not held, set 600 cycles late, set without cause,
+not cleared by the core reset or by the APB side while the core was out, read
+without the alive mask, and not captured again after an APB reset. Two broken
+copies pass every run, and they stand as known limits of the bench. A core
+flag that the APB reset also clears is set again by the spine within the
+reload bound, because the APB reset falls while the spine is still over its
+rule. An APB side that the APB reset does not clear shows nothing, because the
+first read after the reset comes after the next status transfer. No mutant of
+the sign-off draw falls in the new logic, so these copies are the evidence
+that it is tested.

@@ -106,35 +106,34 @@
  );
  
      localparam [2:0] TAG_FORWARD = 3'b001;
-@@ -702,7 +703,7 @@
-     // Checks
+@@ -699,10 +700,8 @@
+         end
+     end
+ 
+-    // Checks
++    // Conditions that lose data
      wire [1:0] blocks_in_hand;
-     wire       fetch_grant;
+-    wire       fetch_grant;
 -    wire [15:0] epoch_margin;
-+    wire [4:0] epoch_lead;
      wire [4:0] sample_write_word;
      wire [4:0] sample_previous_word;
      wire [1:0] backward_read_lag;
-@@ -715,7 +716,10 @@
+@@ -714,8 +713,6 @@
+     wire       alpha_word_unread;
  
      assign blocks_in_hand = blocks_arrived - backward_block - {1'b0, backward_started};
-     assign fetch_grant = table_req && table_grant;
+-    assign fetch_grant = table_req && table_grant;
 -    assign epoch_margin = updates_done - fetch_epoch;
-+
-+    // While the rate rule holds, updates_done leads a late fetch's epoch by 0 to
-+    // 7, and the first early fetch makes the difference -1, so five bits give the sign.
-+    assign epoch_lead = updates_done[4:0] - fetch_epoch[4:0];
  
      // Find the word of two blocks back that a sample write replaces
      // The forward reader may already wait on the next block, so a lag of three is not a fault for it.
-@@ -735,32 +739,29 @@
+@@ -735,32 +732,28 @@
      assign alpha_previous_word = alpha_block ? alpha_write_address : 6'd55 - alpha_write_address;
      assign alpha_word_unread = backward_block[0] != alpha_block && (!backward_started || backward_step > {alpha_previous_word, 1'b0} + 7'd10);
  
 +    // Flag every loss that the spine's rate rule otherwise rules out
 +    // These are the lane's former assertions. Each condition loses or corrupts
 +    // a block, a sample, an alpha word or an LLR, so any of them sets OVERRUN.
-+    wire epoch_unwritten = fetch_grant && fetch_late && epoch_lead[4];
 +    wire sample_overwrite = sample_write_pending && sample_slot_unread;
 +    wire llr_overwrite = llr_write && llr_slot_unread;
 +    wire alpha_overwrite = alpha_write && alpha_word_unread;
@@ -176,7 +175,7 @@
 +        if (rst) begin
 +            overrun <= 1'b0;
 +        end else begin
-+            overrun <= epoch_unwritten || sample_overwrite || llr_overwrite || alpha_overwrite ||
++            overrun <= sample_overwrite || llr_overwrite || alpha_overwrite ||
 +                       alpha_hold_overrun || third_block || block_length_error || forward_cleared ||
 +                       backward_cleared || backward_starved || llr_write_overrun || llr_read_overrun;
          end
@@ -224,26 +223,49 @@
    // Register the lane decisions
    reg [LANES-1:0]   decision_valid;
    reg [LANES-1:0]   decision_bit;
-@@ -171,12 +163,14 @@
+@@ -171,15 +163,37 @@
      end
    end
  
-+  // Flag a window overwritten before its update ran
-+  // A decision can find its slot free or holding another pair only after such
-+  // an overwrite, so the release 1.1 check on decisions needs no term of its own.
-   always @(posedge clk) begin
+-  always @(posedge clk) begin
 -    for (lane = 0; lane < LANES; lane = lane + 1) begin
 -      if (!rst && decision_valid[lane] && decision_step[7 * lane +: 7] >= 7'd100 && decision_step[7 * lane +: 7] <= 7'd119) begin
 -        assert (window_busy[decision_pair[8 * lane +: 2]] && window_pair[decision_pair[8 * lane +: 2]] == decision_pair[8 * lane +: 8])
 -          else $error("LMS decision of pair %0d has no window", decision_pair[8 * lane +: 8]);
--      end
-+    if (rst) begin
-+      overrun <= 1'b0;
-+    end else begin
-+      overrun <= capture && cancel_position == 6'd48 && window_busy[capture_slot];
++  // Flag a window overwritten before its update ran
++  // A decision can find its slot free or holding another pair only after such
++  // an overwrite, so the release 1.1 check on decisions needs no term of its own.
++  wire window_overwrite = capture && cancel_position == 6'd48 && window_busy[capture_slot];
++
++  // Flag a lane's table fetch of an epoch that is not written yet
++  // While the rate rule holds, updates_done leads the fetched epoch by 0 to 7,
++  // and the first early fetch makes the difference negative, so the low five
++  // bits of the lane's table address give the sign.
++  reg     epoch_unwritten;
++  reg     [4:0] epoch_lead;
++  integer fetch_lane;
++
++  always @(*) begin
++    epoch_unwritten = 1'b0;
++    for (fetch_lane = 0; fetch_lane < LANES; fetch_lane = fetch_lane + 1) begin
++      epoch_lead = epoch_count[4:0] - table_addr[6 * fetch_lane +: 5];
++      if (table_req[fetch_lane] && table_grant[fetch_lane] && epoch_lead[4]) begin
++        epoch_unwritten = 1'b1;
+       end
      end
    end
  
++  always @(posedge clk) begin
++    if (rst) begin
++      overrun <= 1'b0;
++    end else begin
++      overrun <= window_overwrite || epoch_unwritten;
++    end
++  end
++
+   // Taps in update order: h_I[0..4], h_Q[0..4], then the ICI taps
+   reg [263:0] taps;
+   reg         initializing;
 --- a/rtl/mapd_regs.v
 +++ b/rtl/mapd_regs.v
 @@ -20,6 +20,7 @@
@@ -267,7 +289,7 @@
        10'h000: read_value = {31'd0, control_freeze};
        10'h001: read_value = {28'd0, step_shift};
 -      10'h002: read_value = {30'd0, config_pending, status_ready & alive_sync};
-+      10'h002: read_value = {29'd0, status_overrun, config_pending, status_ready & alive_sync};
++      10'h002: read_value = {29'd0, status_overrun & alive_sync, config_pending, status_ready & alive_sync};
        10'h003: read_value = 32'h4D415044;
        10'h004: read_value = status_discard;
        10'h005: read_value = status_pair;

@@ -63,19 +63,23 @@
 +    if (index == 2 && data[31:3] !== 29'd0)
        fail($sformatf("read of STATUS: undefined bits set in 0x%08h", data));
 +    if (index == 2)
-+      judge_overrun(data[2]);
++      judge_overrun(data[2], data[0]);
  
      // Hold the spine rule from a core ready read that began after the core reset
      if (index == 2 && data[0] === 1'b1 && rst_core_n === 1'b1 && core_release_time < access_start_time
-@@ -429,6 +452,39 @@
+@@ -429,6 +452,45 @@
                       data, discards_seen));
    endtask
  
-+  // Judge OVERRUN on every STATUS read. A read of 0 clears every LLR line that left 16 pclk cycles before it.
-+  task automatic judge_overrun(input logic overrun);
++  // Judge OVERRUN on every STATUS read
++  // Only a read that also shows CORE_READY tells anything about OVERRUN. Such a read of 0 clears every LLR line
++  // that left 16 pclk cycles before it.
++  task automatic judge_overrun(input logic overrun, input logic ready);
 +    realtime clean_before;
 +    if (overrun !== 1'b0 && overrun !== 1'b1)
 +      fail($sformatf("read of STATUS: OVERRUN is %b", overrun));
++    if (overrun === 1'b1 && ready !== 1'b1)
++      fail($sformatf("read of STATUS: OVERRUN is 1 with CORE_READY %b", ready));
 +    if (overrun === 1'b1) begin
 +      if (!overrun_allowed)
 +        fail("STATUS shows OVERRUN while the spine keeps its rule");
@@ -85,6 +89,8 @@
 +      end
 +      return;
 +    end
++    if (ready !== 1'b1)
++      return;
 +    if (overrun_seen && !overrun_reload)
 +      fail("OVERRUN read 0 again without a core reset");
 +    if (!llr_deferred || overrun_seen)
@@ -107,7 +113,7 @@
    // APB server: one process drives every access and checks its response
    bit apb_request = 1'b0;
    bit request_write;
-@@ -636,6 +692,8 @@
+@@ -636,6 +698,8 @@
          return ((core_cycle - stream_origin) % 8) != 7;
        PATTERN_GREEDY:
          return 1'b1;
@@ -116,7 +122,7 @@
        PATTERN_BURST: begin
          if (core_cycle - burst_origin >= burst_segment_cycles)
            new_burst_shape();
-@@ -780,7 +838,7 @@
+@@ -780,7 +844,7 @@
      rule_history[int'(sampled % SPINE_WINDOW)] = sample_valid[slot];
      if (rule_count > rule_peak)
        rule_peak = rule_count;
@@ -125,7 +131,7 @@
        fail($sformatf("spine stimulus broke the rule: %0d valid cycles in the %0d up to cycle %0d", rule_count,
                       SPINE_WINDOW, sampled));
  
-@@ -852,22 +910,33 @@
+@@ -852,22 +916,33 @@
          fail($sformatf("cycle %0d: llr_valid while the core is in reset", sampled));
        if (accepted_cycles == 0)
          fail($sformatf("cycle %0d: llr_valid before any accepted spine cycle", sampled));
@@ -172,7 +178,7 @@
        trigger = (out_index / PAIR_LINES) * PAIR_LINES + TRIGGER_OFFSET_LINES;
        if (trigger < next_line && !probe_active && sampled - line_cycle[trigger] > LLR_BOUND_CYCLES)
          fail($sformatf("LLR line %0d of case %s missing %0d cycles after input line %0d", out_index, case_name,
-@@ -899,7 +968,7 @@
+@@ -899,7 +974,7 @@
          want = !probe_pending;
        else
          want = pattern_wants();
@@ -181,7 +187,7 @@
          send_line = next_line;
      end
  
-@@ -1920,6 +1989,142 @@
+@@ -1920,6 +1995,142 @@
      check_counters_at_end(0, 0, 1);
    endtask
  
@@ -324,7 +330,7 @@
    // Main
    initial begin
      failed = 1'b0;
-@@ -1956,6 +2161,13 @@
+@@ -1956,6 +2167,13 @@
        burst_shape[i] = 1'b1;
      end
      drive_window_sum = 0;
@@ -338,7 +344,7 @@
      rule_count = 0;
      rule_peak = 0;
      engine_reset_low = 1'b1;
-@@ -2018,6 +2230,10 @@
+@@ -2018,6 +2236,10 @@
        seed = 1;
      if (!$value$plusargs("case_dir=%s", case_directory))
        case_directory = "tests/cases";
@@ -349,7 +355,7 @@
      main_random = 32'h7F4A_7C15 ^ (seed * 32'h0101_0101);
      if (main_random == 0)
        main_random = 1;
-@@ -2041,6 +2257,17 @@
+@@ -2041,6 +2263,17 @@
        "apb_in_reset": test_apb_in_reset();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

@@ -200,28 +200,164 @@ proc clock_root {net} {
   return {none {}}
 }
 
+# Clock arrivals of the start, on its extracted wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $eco_dir mapd_start.spef]
+read_spef [file join $eco_dir mapd_start.spef]
+
+# Driver and parent net of a clock leaf
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc parent_net {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return {}
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return [[$iterm getNet] getName]
+    }
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+      return [[$iterm getNet] getName]
+    }
+  }
+  return {}
+}
+
+# Registers at the ports, whose clock branches set the port skew
+set port_registers [dict create]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(scan_|rst_)} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![regexp {^scan_} [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] [get_fanin -to $data_outputs -startpoints_only -flat]] {
+  set pin_name [get_full_name $pin]
+  set slash [string last / $pin_name]
+  if {$slash > 0} {
+    dict set port_registers [string range $pin_name 0 [expr {$slash - 1}]] 1
+  }
+}
+puts "overrun-eco: [dict size $port_registers] registers at the ports"
+
+# Latest clock pin of the tree, registers and memories
+proc latest_clock_pin {tag} {
+  global block
+  set latest 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set pins [lmap iterm [$inst getITerms] {expr {[[$iterm getMTerm] getName] in {clk wclk rclk} ? $iterm : [continue]}}]
+    } elseif {[string match SDFH* [$master getName]]} {
+      set pins [list [$inst findITerm CLK]]
+    } else {
+      continue
+    }
+    foreach iterm $pins {
+      set latest [expr {max($latest, [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise])}]
+    }
+  }
+  puts [format "overrun-eco: %s, latest clock pin at %.1f ps" $tag $latest]
+}
+latest_clock_pin start
+
+# Latest arrival under each leaf and each parent of leaves
+set flops [dict create]
+set leaf_latest [dict create]
+set leaf_ports [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || ![$inst isPlaced]} {
+    continue
+  }
+  set name [$inst getName]
+  dict set flops $name $inst
+  set leaf [[[$inst findITerm CLK] getNet] getName]
+  set arrival [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_max_rise]
+  if {![dict exists $leaf_latest $leaf] || $arrival > [dict get $leaf_latest $leaf]} {
+    dict set leaf_latest $leaf $arrival
+  }
+  if {[dict exists $port_registers [string map {\\ {}} $name]]} {
+    dict set leaf_ports $leaf 1
+  }
+}
+set leaf_parent [dict create]
+set parent_latest [dict create]
+set parent_ports [dict create]
+dict for {leaf arrival} $leaf_latest {
+  set parent [parent_net [$block findNet $leaf]]
+  dict set leaf_parent $leaf $parent
+  if {![dict exists $parent_latest $parent] || $arrival > [dict get $parent_latest $parent]} {
+    dict set parent_latest $parent $arrival
+  }
+  if {[dict exists $leaf_ports $leaf]} {
+    dict set parent_ports $parent 1
+  }
+}
+
+# Keep the new registers off the branches that set the clock margins
+# A new sink loads its leaf and, a little, the leaf's parent. The leaves of
+# port registers and every leaf under their parent set the port-register
+# skew, and a parent whose latest sink lies within 15 ps of the latest sink of
+# the whole tree sets the insertion delay, so neither takes a new register.
+set tree_latest [tcl::mathfunc::max {*}[dict values $leaf_latest]]
+proc leaf_allowed {leaf {strict 1}} {
+  global leaf_parent leaf_ports parent_latest parent_ports tree_latest
+  set parent [dict get $leaf_parent $leaf]
+  if {[dict exists $leaf_ports $leaf] || ($strict && [dict exists $parent_ports $parent])} {
+    return 0
+  }
+  return [expr {[dict get $parent_latest $parent] < $tree_latest - 15.0}]
+}
+puts "overrun-eco: latest register clock pin at [format %.1f $tree_latest] ps"
+
 # Apply the patch
 source $::env(MAPD_OVERRUN_PATCH)
 puts "overrun-eco: patch adds [llength $eco_cells] cells and [llength $eco_registers] registers, removes [llength $eco_removed] cells"
 
 # Choose each new register's neighbour
 # A register clocked straight from a port takes the branch of the nearest
-# register on an ungated branch of that clock, outside the synchronizers. A
-# register behind a clock gate takes the branch of a register of its own bank.
-set flops [dict create]
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [$inst isPlaced]} {
-    dict set flops [$inst getName] $inst
-  }
-}
+# allowed register on an ungated branch of that clock, outside the
+# synchronizers. A register behind a clock gate takes the branch of an allowed
+# register of its own bank. Where every leaf under a parent of port registers
+# is barred, as on the small pclk tree, only the port registers' own leaves
+# are.
 set ungated [dict create]
+set ungated_near_ports [dict create]
 dict for {name inst} $flops {
   if {[string match *_sync.* $name]} {
     continue
   }
-  lassign [clock_root [[$inst findITerm CLK] getNet]] kind root
-  if {$kind eq "port"} {
+  set leaf [[$inst findITerm CLK] getNet]
+  lassign [clock_root $leaf] kind root
+  if {$kind ne "port"} {
+    continue
+  }
+  if {[leaf_allowed [$leaf getName]]} {
     dict lappend ungated $root $inst
+  } elseif {[leaf_allowed [$leaf getName] 0]} {
+    dict lappend ungated_near_ports $root $inst
+  }
+}
+dict for {root insts} $ungated_near_ports {
+  if {![dict exists $ungated $root]} {
+    puts "overrun-eco: $root has no leaf away from its port registers' parents"
+    dict set ungated $root $insts
   }
 }
 set neighbours [dict create]
@@ -234,7 +370,18 @@ foreach register $eco_registers {
   }
   set centre [pins_centre $nets]
   if {$kind eq "sibling"} {
-    set neighbour [find_inst $clock]
+    set neighbour {}
+    foreach sibling $clock {
+      set candidate [find_inst $sibling]
+      if {[leaf_allowed [[[$candidate findITerm CLK] getNet] getName]]} {
+        set neighbour $candidate
+        break
+      }
+    }
+    if {$neighbour eq ""} {
+      set neighbour [find_inst [lindex $clock 0]]
+      puts "overrun-eco: no sibling of $name lies off the margin branches"
+    }
   } else {
     set best {}
     set best_distance 1e18
@@ -249,16 +396,14 @@ foreach register $eco_registers {
     set neighbour $best
   }
   dict set neighbours $name $neighbour
-  if {$centre eq {}} {
-    set centre [$neighbour getLocation]
-  }
+  set leaf [[$neighbour findITerm CLK] getNet]
+  puts "overrun-eco: $name beside [$neighbour getName] on [$leaf getName], latest [format %.1f [dict get $leaf_latest [$leaf getName]]] ps"
 
   # Clock, scan enable and a place beside the neighbour
-  [$register findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+  [$register findITerm CLK] connect $leaf
   [$register findITerm SE] connect [[$neighbour findITerm SE] getNet]
   $register setLocation {*}[$neighbour getLocation]
   $register setPlacementStatus PLACED
-  puts "overrun-eco: $name beside [$neighbour getName]"
 }
 
 # Insert each new register into its neighbour's chain, just ahead of it
@@ -436,6 +581,10 @@ proc timing_figures {tag} {
 }
 
 # Place and route the patch
+# The trunks of the clock tree run on M6 and M7, and a new wire on the track
+# beside one adds to its capacitance. Such wires of the first ECO layouts
+# moved the latest clock pin by 2 to 3 ps, so the patch routes on M2 to M5.
+set_routing_layers -signal M2-M5
 global_route -start_incremental
 legalize_new
 centre_new_cells $eco_cells
@@ -541,5 +690,6 @@ foreach inst [$block getInsts] {
 }
 puts "overrun-eco: $added cells added, $resized start cells resized, $moved moved, [llength $eco_removed] removed"
 puts "overrun-eco: final [join $figures { }]"
+latest_clock_pin final
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -39,17 +39,23 @@ def main():
                 chain["flops"].insert(index, [new, chain["flops"][index][1]])
                 for flop in chain["flops"][index + 1:]:
                     flop[1] = not flop[1]
-                chain["header"][5] = "no" if chain["header"][5] == "yes" else "yes"
                 print(f"eco-chains: {new} ahead of {stage} in chain {chain['header'][1]}")
                 break
         else:
             sys.exit(f"eco-chains: {stage} is on no chain")
 
+    # Every stage drives the next from QN, so a stage holds the complement at odd positions
+    for chain in chains:
+        for position, (name, inverted) in enumerate(chain["flops"]):
+            if inverted != (position % 2 == 1):
+                sys.exit(f"eco-chains: {name} at position {position} of chain {chain['header'][1]} has the wrong polarity")
+        chain["header"][3] = str(len(chain["flops"]))
+        chain["header"][6] = "yes" if len(chain["flops"]) % 2 == 1 else "no"
+
     with open(args.output, "w") as output:
         for line in comments:
             output.write(line + "\n")
         for chain in chains:
-            chain["header"][3] = str(len(chain["flops"]))
             output.write(" ".join(chain["header"]) + "\n")
             for position, (name, inverted) in enumerate(chain["flops"]):
                 output.write(f"{position} {name} {'yes' if inverted else 'no'}\n")

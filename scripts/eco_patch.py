@@ -166,7 +166,7 @@ def main():
             sys.exit(f"eco-patch: {name} is gated by {cell} with no existing register behind it")
         stem = re.sub(r"\[\d+\]\$.*", "", name)
         siblings.sort(key=lambda s: (re.sub(r"\[\d+\]\$.*", "", s) != stem, s))
-        clocks[name] = ("sibling", siblings[0])
+        clocks[name] = ("sibling", siblings)
 
     # Input ports reach the logic of the base through a buffer each
     def port_net(net):
@@ -338,6 +338,8 @@ def main():
         for name in new_registers:
             pins = new.cells[name][1]
             kind, clock = clocks[name]
+            if kind == "sibling":
+                clock = " ".join("{" + sibling + "}" for sibling in clock)
             tcl.write(f"eco_register {{{name}}} {SCAN_FLOP} {kind} {{{clock}}}\n")
             tcl.write(f"eco_connect {{{name}}} QN new {{{eco_net(pins['QN'])}}}\n")
             kind, target = source(pins["D"])
@@ -375,7 +377,8 @@ def main():
     with open(args.report, "w") as report:
         report.write(f"new registers {len(new_registers)}\n")
         for name in new_registers:
-            report.write(f"  {name} clock {clocks[name][0]} {clocks[name][1]}\n")
+            kind, clock = clocks[name]
+            report.write(f"  {name} clock {kind} {clock if kind == 'port' else clock[0] + ' and ' + str(len(clock) - 1) + ' more'}\n")
         report.write(f"changed registers {len(changed)}\n")
         for name in changed:
             report.write(f"  {name}\n")
