@@ -543,6 +543,17 @@ proc route_changes {before moved_cells report} {
   puts "overrun-eco: [dict size $touched] nets to route"
   global_route -end_incremental
   detailed_route -output_drc $report -verbose 1
+
+  # Route again with the flow's whole range of layers
+  # Routed with M5 on top, the patch's V4 cuts can stand too close to V5 cuts of
+  # the start, which a route that stops at M5 reports but cannot mend.
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set full_report [file rootname $report]_full.rpt
+  detailed_route -output_drc $full_report -verbose 1
+  set_routing_layers -signal M2-M5
+  if {[file exists $full_report] && [file size $full_report] > 0} {
+    error "overrun-eco: routing violations are left, see $full_report"
+  }
 }
 
 # Cells that are not start cells
@@ -584,6 +595,7 @@ proc timing_figures {tag} {
 # The trunks of the clock tree run on M6 and M7, and a new wire on the track
 # beside one adds to its capacitance. Such wires of the first ECO layouts
 # moved the latest clock pin by 2 to 3 ps, so the patch routes on M2 to M5.
+# The upper layers join only to mend the via rules between M5 and M6.
 set_routing_layers -signal M2-M5
 global_route -start_incremental
 legalize_new

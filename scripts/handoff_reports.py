@@ -13,7 +13,6 @@ import sys
 MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
 GROUPS = ["spine_*", "*_dec_in*", "*_dec_out*", "llr_*", "apb_*", "scan_*", "rst_*"]
-LAYOUT_KEY = "build/final/mapd.def"
 
 
 def fail(message):
@@ -38,7 +37,8 @@ def sha256(path):
 def run_header(args, run, title):
     """The lines that name the run and the layout behind a report."""
     written = datetime.datetime.fromtimestamp(os.path.getmtime(run["path"]), datetime.timezone.utc)
-    layout = run["report"].get("inputs", {}).get(LAYOUT_KEY)
+    layout_key = os.path.normpath(args.final_def)
+    layout = run["report"].get("inputs", {}).get(layout_key)
     same = layout == run["layout"]
     lines = [
         f"MAPD hand-off: {title}",
@@ -46,7 +46,7 @@ def run_header(args, run, title):
         f"Commit:           {args.commit}, the repository's HEAD at hand-off",
         f"Sign-off run:     {args.signoff}, report.json verdict {run['report'].get('verdict')}, "
         f"written {written:%Y-%m-%d %H:%M:%S} UTC",
-        f"Run's layout:     {LAYOUT_KEY} sha256 {layout or 'not recorded'}",
+        f"Run's layout:     {layout_key} sha256 {layout or 'not recorded'}",
         f"Hand-off layout:  {args.final_def} sha256 {run['layout']}",
         "Layouts:          " + ("the same" if same else
                                 "NOT the same: the sign-off figures below are of another layout"),
