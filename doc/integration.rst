@@ -5,7 +5,45 @@ These notes are for you if you place ``mapd`` in the receiver. The block is
 one of 48 slices along the spine, one for each subcarrier and polarization,
 and each slice talks only to the spine, the FEC and its two neighbors. The
 figures below come from whole sign-off run 14 (release 1.1) and the hand-off
-views of its layout, unless a row names another run.
+views of its layout, unless a row names another run. The section on release
+1.2 gives what changed with it.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``STATUS`` bit 2, ``OVERRUN``, which the interface
+specification describes ("Spine overrun"). For the top level it is a register
+bit only. The ports, the pin shapes, the pin order, the outline and the
+placement of every 1.1 cell are unchanged (sign-off's frozen check), and so
+are the timing budgets, the resets, the bump model and the neighbor
+connections. Software that polls ``STATUS`` sees one more defined bit, which
+reads 0 while the spine keeps its rate rule.
+
+The hand-off views of 1.2 come from its own layout (``make signoff`` writes
+them to ``build/overrun/handoff``). They differ from those of 1.1 only as the
+ECO's 1,034 added cells and their wires change them:
+
+=================================================  ============================  ==============================
+Figure (sign-off and hand-off views)               1.1 (run 14)                  1.2 (run 18)
+=================================================  ============================  ==============================
+Pins, pin order, outline, abstract size            as frozen                     unchanged
+``clk_core`` insertion delay at SS                 314.0 to 396.7 ps             314.6 to 397.0 ps
+``clk_core`` mean arrival at port registers, SS    348.9 ps                      349.8 ps
+``clk_core`` port-register skew at SS              48.1 ps                       48.5 ps
+``pclk`` port-register skew at SS                  8.9 ps                        9.0 ps
+Timing models against flat timing                  within 3.7 ps                 within 3.7 ps
+Static IR drop, VDD / VSS                          1.06% / 1.07%                 1.06% / 1.07%
+Power at the workload                              80.0 mW                       80.1 mW
+Scan chain lengths (chains that changed)           3, 4, 6, 11, 12, 13: 1,459    3: 1,464, 4: 1,465, 6: 1,460
+                                                   15: 714                       11: 1,463, 12 and 13: 1,460
+                                                                                 15: 715
+=================================================  ============================  ==============================
+
+The chain list of 1.2, with the polarity of every flip-flop, is
+``build/overrun/final/chains.txt``. Chains 3, 6, 12 and 13 now end with a true
+output and chain 15 with an inverted one. The other sections give the
+figures of 1.1, which the table shows to hold for 1.2 within a few tenths of
+a picosecond.
 
 Hand-off views
 --------------

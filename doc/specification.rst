@@ -829,20 +829,20 @@ overrun-synth``), has 19 flip-flops more than 1.1:
 =====================  ==========================================================  ==========
 Unit                   New flip-flops                                              Cone cells
 =====================  ==========================================================  ==========
-Each lane (four)       ``overrun``, ``llr_read_block[1]``,                         173 to 195
+Each lane (four)       ``overrun``, ``llr_read_block[1]``,                         160 to 173
                        ``receive_transfers[6]``
 Canceller              ``overrun``, ``tap_epoch[3]``, ``tap_epoch[4]``             19
-Estimator              ``overrun``                                                 9
-Registers and top      ``overrun``, ``status_held[129]``, ``status_overrun``       108
+Estimator              ``overrun``                                                 34
+Registers and top      ``overrun``, ``status_held[129]``, ``status_overrun``       107
 =====================  ==========================================================  ==========
 
 ``llr_read_block[1]``, ``receive_transfers[6]`` and the upper ``tap_epoch``
 bits are RTL registers that 1.1 synthesized away, because only assertions
 read them. The ECO takes from the patched netlist the cone of logic in front
 of each new register and of the one register whose next state changes
-(``apb_prdata[2]``), down to registers, ports and macros, and finds 313 of
+(``apb_prdata[2]``), down to registers, ports and macros, and finds 263 of
 these cells already in the 1.1 netlist with the same function on the same
-nets. It adds the other 857, and removes the 15 cells of the old bit 2 read
+nets. It adds the other 833, and removes the 15 cells of the old bit 2 read
 path that are left without a load (``scripts/eco_patch.py``).
 
 Each new cell is placed at the centre of the cells that drive it and of those
@@ -879,7 +879,7 @@ of its sign-off configuration on the figures of the frozen check:
 =================================  ==============  =================================================
 Figure                             Target          Reason
 =================================  ==============  =================================================
-Cells added                        at most 1,250   876 cells of the patch, and up to 40% more for
+Cells added                        at most 1,250   852 cells of the patch, and up to 45% more for
                                                    the repair buffers
 Start cells moved                  0               every start cell stays where it is
 Start cells removed                at most 15      the old read path of ``apb_prdata[2]``

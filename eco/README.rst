@@ -127,8 +127,6 @@ from the pins to the lane, 2 cycles to set the flag, 16 ``pclk`` cycles (80
 ``clk_core`` cycles) to the APB side and one poll of 2 ``pclk`` cycles gives
 1912 cycles, which is rounded up to 1920.
 
-The bench's other limits are those of release 1.1, in ``tb/README.rst``.
-
 Each new check was seen to fail on a deliberately broken copy of the patched
 RTL: the flag stuck at 0, not held, set 600 cycles late, set without cause,
 not cleared by the core reset or by the APB side while the core was out, read
@@ -137,6 +135,17 @@ copies pass every run, and they stand as known limits of the bench. A core
 flag that the APB reset also clears is set again by the spine within the
 reload bound, because the APB reset falls while the spine is still over its
 rule. An APB side that the APB reset does not clear shows nothing, because the
-first read after the reset comes after the next status transfer. No mutant of
-the sign-off draw falls in the new logic, so these copies are the evidence
-that it is tested.
+first read after the reset comes after the next status transfer.
+
+In the mutant draw of the release 1.2 sign-off (run 18), three mutants fall in
+the new logic. Two are caught. The third, lane 0's flag held at 0
+(``mapd_lane.v`` line 754 of the patched copy), survives and stands as a
+listed survivor. No better test was found, because no stimulus at the ports
+separates it from the design. Lanes 0 and 1 take the I and Q blocks of the
+same block pair, which the corner turn deals in the same cycles, and they run
+the same schedule, so every condition that sets lane 0's flag sets lane 1's
+within a cycle or two, long before a corrupted LLR could leave. The same holds
+for lanes 2 and 3. This rests on reasoning about the schedule; no proof was
+run.
+
+The bench's other limits are those of release 1.1, in ``tb/README.rst``.

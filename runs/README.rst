@@ -43,6 +43,23 @@ Run    Record                          Commit     Stage reached    WNS (ps)  TNS
 14     ``10_release_1_1.rst``          997dad3    GDS, sign-off    +29.3     0         +9.5     0         0      53,897
 15     ``10_release_1_1.rst``          977dc57    GDS, release     +29.3     0         +9.5     0         0      53,897
                                                   sign-off
+16a    ``11_overrun_eco.rst``          scratch    ECO, own timing  -483.3    n/a       n/a      0         n/a    53,897
+16b    ``11_overrun_eco.rst``          scratch    ECO, own timing  +21.5     0         +12.0    0         n/a    53,897
+16c    ``11_overrun_eco.rst``          scratch    ECO, sign-off    +27.8     0         +10.4    0         0      53,897
+                                                  no function
+16d    ``11_overrun_eco.rst``          scratch    ECO, sign-off    +27.8     0         +9.2     0         0      53,897
+16e    ``11_overrun_eco.rst``          scratch    ECO, clocks and  +27.8     0         +10.6    0         n/a    53,897
+                                                  slack checks
+16f    ``11_overrun_eco.rst``          scratch    ECO, own timing  +14.5     0         +10.0    0         n/a    53,897
+16g    ``11_overrun_eco.rst``          scratch    ECO, own timing  +19.4     0         +12.0    0         n/a    53,897
+16h    ``11_overrun_eco.rst``          scratch    ECO, own timing  +20.5     0         +12.0    0         n/a    53,897
+16i    ``11_overrun_eco.rst``          scratch    ECO, own timing  +20.7     0         +12.0    0         n/a    53,897
+16j    ``11_overrun_eco.rst``          scratch    ECO, own timing  +15.1     0         +12.0    0         n/a    53,897
+                                                  clocks check
+16k    ``11_overrun_eco.rst``          scratch    ECO, own timing  +16.2     0         +12.0    0         n/a    53,897
+16l    ``11_overrun_eco.rst``          scratch    ECO, own timing  +12.8     0         -0.0     0         n/a    53,897
+16m    ``11_overrun_eco.rst``          scratch    ECO, own timing  +15.1     0         +12.0    0         0      53,897
+17     ``11_overrun_eco.rst``          f0fa77c    ECO, sign-off    +29.2     0         +9.1     0         4      53,897
 =====  ==============================  =========  ===============  ========  ========  =======  ========  =====  ==========
 
 Run 2's slack is the synthesis tool's own path report with ideal clocks and no
@@ -70,3 +87,12 @@ run 13l those of 997dad3. Run 13b also ran sign-off's power check alone, and
 runs 13k and 13l its ``slack`` check alone, whose figures stand in their
 rows. Run 14 is the whole sign-off run of release 1.1 whose figures
 ``runs/signoff.csv`` holds, and run 15 its release run from a clean clone.
+
+Runs 16a to 16m are the trial layouts of the overrun ECO on the 1.1 database,
+on scratch copies of the flow variant, with the flow's inputs of release 1.1.
+Their setup and hold are the ECO's own timing after its repair (laypnr's
+extraction, both corners loaded), except 16a, which had no repair, and 16c to
+16e, whose figures are sign-off's. Run 16d's hand-off and own checks do not
+count (see the record). DRC in run 17 counts the routing check's four via
+spacing faults. Run 17 is a whole sign-off run with ``--record`` whose figures
+were replaced by those of run 18.

@@ -14,3 +14,18 @@ mapd,setup_slack_ns,0.029319
 mapd,synth_cells,73110
 mapd,timed_endpoints,96186
 mapd,wire_length_um,652753
+mapd-overrun,bench_cycles,5365
+mapd-overrun,bench_llrs_per_cycle,3.5
+mapd-overrun,cell_area_um2,15429
+mapd-overrun,core_area_um2,51788.2
+mapd-overrun,die_area_um2,53897
+mapd-overrun,excepted_endpoints,1624
+mapd-overrun,exceptions,14
+mapd-overrun,hold_slack_ns,0.009099
+mapd-overrun,max_delays_ns,1
+mapd-overrun,period_ns,1
+mapd-overrun,power_mw,80.1029
+mapd-overrun,setup_slack_ns,0.029214
+mapd-overrun,synth_cells,73802
+mapd-overrun,timed_endpoints,96262
+mapd-overrun,wire_length_um,677986
