@@ -81,9 +81,44 @@ tree (insertion at SS 397.0 ps against the ECO's 398 ps, skew 82.5 ps at SS
 and 47.2 ps at FF). The hand-off views passed their check, with the models
 within 3.74 ps of flat timing.
 
-Not checked
+Release run
 -----------
 
-The base configuration was not run again on the base layout in run 18. That
-layout is the one that release run 15 signed off, byte for byte, and
-``signoff/mapd.toml`` and the limits file are unchanged since.
+Run 19 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` in a clean
+clone of commit 17fa9ba, with an empty build folder. It took 30.7 minutes from
+the synthesis of release 1.1 to the end of the own checks. The 1.1 layout came
+out equal to that of release run 15 (final DEF and GDS MD5 778e18ef and
+bac7656b), and the 1.2 layout equal to that of run 18 (1f41b98e and 24058cc9).
+The sign-off command passed every check with the release bars, the record
+check too:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 238 s
+   PASS  drc          3 of 3 items passed, 1230 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=80.103 period_ns=1 setup_slack_ns=0.029214 hold_slack_ns=0.009099 ...
+   SIGNOFF PASS mapd-overrun: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: release 1.2, command exit 0, hand-off exit 0, own checks exit 0
+
+Its figures, the hand-off check and the own checks (insertion at SS 397.0 ps,
+scan shift of 22,615 flip-flops in 16 chains) are those of run 18.
+
+Base
+----
+
+Run 20 is ``make signoff-base NUM_CORES=4`` at commit 17fa9ba, on the build
+folder of run 18, whose 1.1 layout is that of release run 15 byte for byte. It
+signed off the base configuration on the base layout again with the same
+version of the command:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mapd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: release 1.1, command exit 0, hand-off exit 0, own checks exit 0
+
+So release 1.1 still builds and passes from the commits of release 1.2.

@@ -61,6 +61,10 @@ Run    Record                          Commit     Stage reached    WNS (ps)  TNS
 16m    ``11_overrun_eco.rst``          scratch    ECO, own timing  +15.1     0         +12.0    0         0      53,897
 17     ``11_overrun_eco.rst``          f0fa77c    ECO, sign-off    +29.2     0         +9.1     0         4      53,897
 18     ``12_release_1_2.rst``          b8d6af0    ECO, sign-off    +29.2     0         +9.1     0         0      53,897
+19     ``12_release_1_2.rst``          17fa9ba    ECO, release     +29.2     0         +9.1     0         0      53,897
+                                                  sign-off
+20     ``12_release_1_2.rst``          17fa9ba    GDS, sign-off    +29.3     0         +9.5     0         0      53,897
+                                                  of 1.1
 =====  ==============================  =========  ===============  ========  ========  =======  ========  =====  ==========
 
 Run 2's slack is the synthesis tool's own path report with ideal clocks and no
@@ -97,4 +101,6 @@ extraction, both corners loaded), except 16a, which had no repair, and 16c to
 count (see the record). DRC in run 17 counts the routing check's four via
 spacing faults. Run 17 is a whole sign-off run with ``--record`` whose figures
 were replaced by those of run 18, the whole sign-off run of release 1.2 whose
-figures ``runs/signoff.csv`` holds under ``mapd-overrun``.
+figures ``runs/signoff.csv`` holds under ``mapd-overrun``, and run 19 its
+release run from a clean clone. Run 20 signs off the base configuration of
+release 1.1 on its layout again.
