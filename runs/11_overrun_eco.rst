@@ -5,7 +5,7 @@ Release 1.2 adds the ``OVERRUN`` flag to the final layout of release 1.1 by a
 functional ECO (specification, "Overrun flag (release 1.2)"). Runs 16a to 16m
 built the ECO on the 1.1 database of commit 977dc57, whose final DEF and GDS
 have the MD5 sums of release run 15 (778e18ef and bac7656b), and judged each
-step on the ECO's own timing (laypnr's extraction, both corners loaded) or on
+step on the ECO's own timing (the router's extraction, both corners loaded) or on
 sign-off checks run alone. None of them changed the 1.1 layout.
 
 First layouts

@@ -95,7 +95,7 @@ rows. Run 14 is the whole sign-off run of release 1.1 whose figures
 
 Runs 16a to 16m are the trial layouts of the overrun ECO on the 1.1 database,
 on scratch copies of the flow variant, with the flow's inputs of release 1.1.
-Their setup and hold are the ECO's own timing after its repair (laypnr's
+Their setup and hold are the ECO's own timing after its repair (the router's
 extraction, both corners loaded), except 16a, which had no repair, and 16c to
 16e, whose figures are sign-off's. Run 16d's hand-off and own checks do not
 count (see the record). DRC in run 17 counts the routing check's four via
