@@ -56,14 +56,14 @@
       "+test=workload",
       "+test=burst +seed=1",
       "+test=pauses +seed=2",
-      "+test=endstream",
+      "+test=endstream +overrun=sustained",
       "+test=freeze +seed=3",
       "+test=steps",
-      "+test=neighbors +seed=4",
+      "+test=neighbors +seed=4 +overrun=burst +overrun_valid=58",
       "+test=core_reset +seed=5",
       "+test=apb_reset +seed=6",
       "+test=reset_sweep +seed=7",
-      "+test=highsnr",
+      "+test=highsnr +overrun=burst",
       "+test=apb_in_reset +seed=8"
     ]
   },

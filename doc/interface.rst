@@ -117,7 +117,7 @@ Address      Name                      Access  Bits                             
 ===========  ========================  ======  =========================================================================================  ==========
 0x000        ``CONTROL``               RW      0: ``FREEZE``, hold the taps                                                               0
 0x004        ``STEP``                  RW      3:0: ``SHIFT``, LMS step 2^-SHIFT                                                          6
-0x008        ``STATUS``                RO      0: ``CORE_READY``, 1: ``CONFIG_PENDING``, 2: ``OVERRUN`` (release 1.2)                     0
+0x008        ``STATUS``                RO      0: ``CORE_READY``, 1: ``CONFIG_PENDING``, 2: ``OVERRUN``                                   0
 0x00C        ``ID``                    RO      31:0: 0x4D415044                                                                           0x4D415044
 0x010        ``DISCARD_COUNT``         RO      31:0: spine valid cycles discarded before core ready                                       0
 0x014        ``PAIR_COUNT``            RO      31:0: block pairs dealt to the lanes                                                       0
@@ -141,10 +141,9 @@ read returns the last value captured. A core reset clears them.
 Spine overrun
 ^^^^^^^^^^^^^
 
-Release 1.2 adds ``OVERRUN`` (``STATUS`` bit 2). In release 1.1 the bit reads
-0. ``OVERRUN`` is set when the block loses or corrupts data because the spine
-broke its rate rule. The core sets it two ``clk_core`` cycles after the first
-cycle in which any of these happens:
+``OVERRUN`` (``STATUS`` bit 2) is set when the block loses or corrupts data
+because the spine broke its rate rule. The core sets it two ``clk_core``
+cycles after the first cycle in which any of these happens:
 
 * a block is dealt to a lane that still holds two blocks, or a block has other
   than 64 transfers

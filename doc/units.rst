@@ -17,7 +17,8 @@ Module                    Instance             Function
 ``mapd_branch_metric``    inside the lane      32 branch metrics of one step
 ``mapd_llr``              inside the lane      32 branch sums, two pipelined minimum trees, saturation
 ``mapd_lms``              ``u_lms``            Window store, LMS update, level build, branch table, table arbiter
-``mapd_regs``             ``u_regs``           APB completer, register file, configuration and counter crossings
+``mapd_regs``             ``u_regs``           APB completer, register file, configuration and counter crossings,
+                                               sticky overrun flag
 ``mapd_sram_64x256``      ``u_alpha``,         Wrapper of ``fakeram7_64x256`` with gated clock and registered
                           ``u_table``          read data
 ``mapd_rf_64x64``         ``u_smpllr``         Wrapper of ``fakeregfile_64x64`` with gated clocks and registered
@@ -53,7 +54,7 @@ Signal                 Dir   Bits   Function
 ``table_grant``        in    1      The request is taken this cycle
 ``table_rvalid``       in    1      ``table_rdata`` holds the granted word, one cycle
 ``table_rdata``        in    256    Table word, shared by all lanes
-``updates_done``       in    16     Updates completed by the estimator, for the epoch assertion
+``updates_done``       in    16     Updates completed by the estimator, not read by the lane
 ``llr_avail``          out   1      A complete block of LLRs is ready to be read
 ``llr_rd``             in    1      Read the next word of LLRs, in time order
 ``llr_rvalid``         out   1      ``llr_rdata`` holds the next word
@@ -63,6 +64,7 @@ Signal                 Dir   Bits   Function
 ``dec_step``           out   7      Step ``k`` of the decision, 119 down to 8
 ``dec_pair``           out   8      Pair index of the block, modulo 256
 ``dec_dim``            out   1      Dimension of the block
+``overrun``            out   1      The lane lost data or broke its sequencing in the previous cycle
 =====================  ====  =====  ==================================================================
 
 A block arrives as exactly 64 transfers, in step order, at most one per
@@ -71,6 +73,9 @@ cycle. ``llr_rd`` pulses at most once a cycle and at most two words ahead of
 and drops ``llr_avail`` unless the next block is complete too. The lane serves
 LLR reads at a lower priority than its two passes, and in order.
 
-Assertions in the lane flag a table fetch before its epoch has been written, a
-sample slot or LLR slot written before it was read, and a block that arrives
-while the lane cannot take it.
+The lane raises ``overrun`` for one cycle after any cycle in which it loses
+data or its sequencing breaks, for example a sample or LLR slot written before
+it was read, or a block that arrives while the lane cannot take it. The
+conditions are listed in the specification, "Overrun detection". A table fetch
+of an epoch that is not written yet is flagged by the estimator at the grant,
+so the lane does not read ``updates_done``.

@@ -125,6 +125,7 @@ module mapd #(
   wire         cancel_valid;
   wire [39:0]  cancel_data;
   wire [39:0]  cancel_received;
+  wire         ici_overrun;
   wire [5:0]   cancel_position;
   wire [15:0]  cancel_pair;
   wire [23:0]  cancel_neighbors;
@@ -146,7 +147,8 @@ module mapd #(
     .cancel_received      (cancel_received),
     .cancel_position      (cancel_position),
     .cancel_pair          (cancel_pair),
-    .cancel_neighbors     (cancel_neighbors)
+    .cancel_neighbors     (cancel_neighbors),
+    .overrun              (ici_overrun)
   );
 
   // Corner turn
@@ -194,6 +196,7 @@ module mapd #(
   wire [7*LANES-1:0] dec_step;
   wire [8*LANES-1:0] dec_pair;
   wire [LANES-1:0]   dec_dim;
+  wire [LANES-1:0]   lane_overrun;
 
   genvar n;
 
@@ -223,7 +226,8 @@ module mapd #(
         .dec_bit      (dec_bit[n]),
         .dec_step     (dec_step[7 * n +: 7]),
         .dec_pair     (dec_pair[8 * n +: 8]),
-        .dec_dim      (dec_dim[n])
+        .dec_dim      (dec_dim[n]),
+        .overrun      (lane_overrun[n])
       );
     end
   endgenerate
@@ -237,6 +241,7 @@ module mapd #(
   wire [3:0]   step;
   wire         freeze;
   wire [31:0]  epoch_count;
+  wire         lms_overrun;
 
   mapd_lms #(
     .LANES (LANES)
@@ -269,7 +274,8 @@ module mapd #(
     .table_rvalid     (table_rvalid),
     .table_rdata      (table_rdata),
     .updates_done     (updates_done),
-    .epoch_count      (epoch_count)
+    .epoch_count      (epoch_count),
+    .overrun          (lms_overrun)
   );
 
   // Registers and crossings
@@ -292,6 +298,7 @@ module mapd #(
     .pair_count    (pair_count),
     .epoch_count   (epoch_count),
     .llr_count     (llr_count),
+    .overrun_event (lms_overrun | ici_overrun | (|lane_overrun)),
     .configured    (configured),
     .core_ready    (core_ready),
     .seed_isi_i    (seed_isi_i),

@@ -20,7 +20,8 @@ module mapd_ici (
   output reg  [39:0]  cancel_received,
   output reg  [5:0]   cancel_position,
   output reg  [15:0]  cancel_pair,
-  output reg  [23:0]  cancel_neighbors
+  output reg  [23:0]  cancel_neighbors,
+  output reg          overrun
 );
 
   // Select a tap, its negation or zero
@@ -183,10 +184,16 @@ module mapd_ici (
     end
   end
 
+  // Flag a tap set used before its epoch was written
+  // While the rate rule holds, updates_done leads tap_epoch by 0 to 7, and the
+  // first late epoch makes the difference -1, so its low five bits give the sign.
+  wire [4:0] epoch_lead = updates_done[4:0] - tap_epoch[4:0];
+
   always @(posedge clk) begin
-    if (!rst && emit && position == 6'd0) begin
-      assert ($signed(updates_done - tap_epoch) >= 0)
-        else $error("ICI tap set of epoch %0d used before it was written", tap_epoch);
+    if (rst) begin
+      overrun <= 1'b0;
+    end else begin
+      overrun <= emit && position == 6'd0 && epoch_lead[4];
     end
   end
 

@@ -24,7 +24,8 @@ module mapd_lane #(
     output wire         dec_bit,
     output wire [6:0]   dec_step,
     output wire [7:0]   dec_pair,
-    output wire         dec_dim
+    output wire         dec_dim,
+    output reg          overrun
 );
 
     localparam [2:0] TAG_FORWARD = 3'b001;
@@ -699,10 +700,8 @@ module mapd_lane #(
         end
     end
 
-    // Checks
+    // Conditions that lose data
     wire [1:0] blocks_in_hand;
-    wire       fetch_grant;
-    wire [15:0] epoch_margin;
     wire [4:0] sample_write_word;
     wire [4:0] sample_previous_word;
     wire [1:0] backward_read_lag;
@@ -714,8 +713,6 @@ module mapd_lane #(
     wire       alpha_word_unread;
 
     assign blocks_in_hand = blocks_arrived - backward_block - {1'b0, backward_started};
-    assign fetch_grant = table_req && table_grant;
-    assign epoch_margin = updates_done - fetch_epoch;
 
     // Find the word of two blocks back that a sample write replaces
     // The forward reader may already wait on the next block, so a lag of three is not a fault for it.
@@ -735,32 +732,28 @@ module mapd_lane #(
     assign alpha_previous_word = alpha_block ? alpha_write_address : 6'd55 - alpha_write_address;
     assign alpha_word_unread = backward_block[0] != alpha_block && (!backward_started || backward_step > {alpha_previous_word, 1'b0} + 7'd10);
 
+    // Flag every loss that the spine's rate rule otherwise rules out
+    // Each condition loses or corrupts a block, a sample, an alpha word or an
+    // LLR, so any of them sets OVERRUN.
+    wire sample_overwrite = sample_write_pending && sample_slot_unread;
+    wire llr_overwrite = llr_write && llr_slot_unread;
+    wire alpha_overwrite = alpha_write && alpha_word_unread;
+    wire alpha_hold_overrun = alpha_pair_ready && alpha_hold_valid;
+    wire third_block = smp_valid && smp_first && blocks_in_hand >= 2'd2;
+    wire block_length_error = smp_valid && (smp_first ? receive_transfers != 7'd64 : receive_transfers == 7'd64);
+    wire forward_cleared = forward_metrics_valid && forward_issue && forward_step == 7'd0;
+    wire backward_cleared = backward_metrics_valid && backward_issue && !backward_started;
+    wire backward_starved = backward_started && backward_buffered == 2'd0;
+    wire llr_write_overrun = dec_valid && output_offset[1:0] == 2'd0 && llr_write_pending && !llr_write;
+    wire llr_read_overrun = llr_rd && llr_requests == 2'd3;
+
     always @(posedge clk) begin
-        if (!rst) begin
-            assert (!(fetch_grant && fetch_epoch != 16'd0 && epoch_margin[15]))
-                else $error("lane %0d: table fetch of epoch %0d before it was written", LANE, fetch_epoch);
-            assert (!(sample_write_pending && sample_slot_unread))
-                else $error("lane %0d: sample slot %0d overwritten before it was read", LANE, sample_write_address);
-            assert (!(llr_write && llr_slot_unread))
-                else $error("lane %0d: LLR slot %0d overwritten before it was read", LANE, llr_write_address);
-            assert (!(alpha_write && alpha_word_unread))
-                else $error("lane %0d: alpha word %0d overwritten before it was read", LANE, alpha_write_address);
-            assert (!(alpha_pair_ready && alpha_hold_valid))
-                else $error("lane %0d: alpha holding register overrun", LANE);
-            assert (!(smp_valid && smp_first && blocks_in_hand >= 2'd2))
-                else $error("lane %0d: block arrived while two blocks are in hand", LANE);
-            assert (!(smp_valid && (smp_first ? receive_transfers != 7'd64 : receive_transfers == 7'd64)))
-                else $error("lane %0d: block of other than 64 transfers", LANE);
-            assert (!(forward_metrics_valid && forward_issue && forward_step == 7'd0))
-                else $error("lane %0d: forward metrics cleared during a step", LANE);
-            assert (!(backward_metrics_valid && backward_issue && !backward_started))
-                else $error("lane %0d: backward metrics cleared during a step", LANE);
-            assert (!(backward_started && backward_buffered == 2'd0))
-                else $error("lane %0d: backward pass ran out of samples", LANE);
-            assert (!(dec_valid && output_offset[1:0] == 2'd0 && llr_write_pending && !llr_write))
-                else $error("lane %0d: LLR write overrun", LANE);
-            assert (!(llr_rd && llr_requests == 2'd3))
-                else $error("lane %0d: too many LLR reads outstanding", LANE);
+        if (rst) begin
+            overrun <= 1'b0;
+        end else begin
+            overrun <= sample_overwrite || llr_overwrite || alpha_overwrite ||
+                       alpha_hold_overrun || third_block || block_length_error || forward_cleared ||
+                       backward_cleared || backward_starved || llr_write_overrun || llr_read_overrun;
         end
     end
 

@@ -37,7 +37,8 @@ module mapd_lms #(
   output wire [255:0]        table_rdata,
 
   output wire [15:0]         updates_done,
-  output reg  [31:0]         epoch_count
+  output reg  [31:0]         epoch_count,
+  output reg                 overrun
 );
 
   localparam IDLE = 2'd0;
@@ -55,7 +56,6 @@ module mapd_lms #(
   reg [11:0] window_neighbors [0:31];
   reg [5:0]  window_before [0:3];
   reg [5:0]  window_after [0:3];
-  reg [7:0]  window_pair [0:3];
   reg [3:0]  window_step [0:3];
   reg        window_freeze [0:3];
   reg [19:0] decisions_i [0:3];
@@ -87,19 +87,11 @@ module mapd_lms #(
     end
     if (capture && cancel_position == 6'd48) begin
       window_before[capture_slot] <= cancel_neighbors[5:0];
-      window_pair[capture_slot] <= cancel_pair[7:0];
       window_step[capture_slot] <= sampled_step;
       window_freeze[capture_slot] <= sampled_freeze;
     end
     if (capture && cancel_position == 6'd55) begin
       window_after[capture_slot] <= cancel_neighbors[23:18];
-    end
-  end
-
-  always @(posedge clk) begin
-    if (!rst && capture && cancel_position == 6'd48) begin
-      assert (!window_busy[capture_slot])
-        else $error("LMS window of pair %0d overwritten before its update ran", cancel_pair);
     end
   end
 
@@ -171,12 +163,34 @@ module mapd_lms #(
     end
   end
 
-  always @(posedge clk) begin
-    for (lane = 0; lane < LANES; lane = lane + 1) begin
-      if (!rst && decision_valid[lane] && decision_step[7 * lane +: 7] >= 7'd100 && decision_step[7 * lane +: 7] <= 7'd119) begin
-        assert (window_busy[decision_pair[8 * lane +: 2]] && window_pair[decision_pair[8 * lane +: 2]] == decision_pair[8 * lane +: 8])
-          else $error("LMS decision of pair %0d has no window", decision_pair[8 * lane +: 8]);
+  // Flag a window overwritten before its update ran
+  // A decision can find its slot free or holding another pair only after such
+  // an overwrite, so a decision without its window needs no term of its own.
+  wire window_overwrite = capture && cancel_position == 6'd48 && window_busy[capture_slot];
+
+  // Flag a lane's table fetch of an epoch that is not written yet
+  // While the rate rule holds, updates_done leads the fetched epoch by 0 to 7,
+  // and the first early fetch makes the difference negative, so the low five
+  // bits of the lane's table address give the sign.
+  reg     epoch_unwritten;
+  reg     [4:0] epoch_lead;
+  integer fetch_lane;
+
+  always @(*) begin
+    epoch_unwritten = 1'b0;
+    for (fetch_lane = 0; fetch_lane < LANES; fetch_lane = fetch_lane + 1) begin
+      epoch_lead = epoch_count[4:0] - table_addr[6 * fetch_lane +: 5];
+      if (table_req[fetch_lane] && table_grant[fetch_lane] && epoch_lead[4]) begin
+        epoch_unwritten = 1'b1;
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      overrun <= 1'b0;
+    end else begin
+      overrun <= window_overwrite || epoch_unwritten;
     end
   end
 

@@ -20,6 +20,7 @@ module mapd_regs (
   input  wire [31:0]  pair_count,
   input  wire [31:0]  epoch_count,
   input  wire [31:0]  llr_count,
+  input  wire         overrun_event,
   output reg          configured,
   output reg          core_ready,
   output reg  [59:0]  seed_isi_i,
@@ -100,6 +101,7 @@ module mapd_regs (
   reg  [31:0] status_pair;
   reg  [31:0] status_epoch;
   reg  [31:0] status_llr;
+  reg         status_overrun;
   reg         pending;
   reg  [1:0]  phase;
 
@@ -130,7 +132,7 @@ module mapd_regs (
     case (word)
       10'h000: read_value = {31'd0, control_freeze};
       10'h001: read_value = {28'd0, step_shift};
-      10'h002: read_value = {30'd0, config_pending, status_ready & alive_sync};
+      10'h002: read_value = {29'd0, status_overrun & alive_sync, config_pending, status_ready & alive_sync};
       10'h003: read_value = 32'h4D415044;
       10'h004: read_value = status_discard;
       10'h005: read_value = status_pair;
@@ -263,8 +265,19 @@ module mapd_regs (
     .q   (alive_sync)
   );
 
+  // Keep an overrun until the core reset
+  reg overrun;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      overrun <= 1'b0;
+    end else if (overrun_event) begin
+      overrun <= 1'b1;
+    end
+  end
+
   // Status transfer, core side
-  reg [128:0] status_held;
+  reg [129:0] status_held;
   reg         status_request;
   wire        status_ack_sync;
   reg         status_ack;
@@ -287,7 +300,7 @@ module mapd_regs (
 
   always @(posedge clk) begin
     if (!rst && !status_request && !status_ack_sync) begin
-      status_held <= {llr_count, epoch_count, pair_count, discard_count, core_ready};
+      status_held <= {overrun, llr_count, epoch_count, pair_count, discard_count, core_ready};
     end
   end
 
@@ -308,18 +321,20 @@ module mapd_regs (
       status_pair <= 32'd0;
       status_epoch <= 32'd0;
       status_llr <= 32'd0;
+      status_overrun <= 1'b0;
     end else begin
       if (!status_request_sync) begin
         status_ack <= 1'b0;
       end else if (!status_ack) begin
         status_ack <= 1'b1;
-        {status_llr, status_epoch, status_pair, status_discard, status_ready} <= status_held;
+        {status_overrun, status_llr, status_epoch, status_pair, status_discard, status_ready} <= status_held;
       end
 
       // Forget core ready while the core is out, or the first read after its
       // reset shows the ready bit from before the reset.
       if (!alive_sync) begin
         status_ready <= 1'b0;
+        status_overrun <= 1'b0;
       end
     end
   end
