@@ -6,8 +6,7 @@ NETLIST   ?= $(BUILD)/synth/mapd.v
 SDC       ?= constraints/mapd_func.sdc
 OPENROAD  ?= openroad
 
-.PHONY: all outline place floorplan cts route eco gds power-sources signoff signoff-base handoff ci-flow check-floorplan picture ir-map enable-activity clean-flow FORCE
-.PHONY: overrun-copy overrun-synth overrun overrun-function
+.PHONY: all outline place floorplan cts route eco gds power-sources signoff handoff ci-flow check-floorplan picture ir-map enable-activity clean-flow FORCE
 all: place
 
 # Remove a stage's result when its recipe fails
@@ -22,8 +21,8 @@ OUTLINE_INPUTS   := $(NETLIST) scripts/outline.tcl flow/config.mk
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/mapd.pins flow/pins.tcl flow/macros.tcl \
                     flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl flow/check_constraints.tcl \
                     flow/scan_swap.tcl flow/fastroute.tcl $(wildcard tools/flow.mk)
-PLACE_INPUTS     := flow/scan_stitch.tcl flow/group_cells.tcl flow/release_scan_enable.tcl flow/restore_scan_enable.tcl flow/report.tcl flow/place_report.tcl
-CTS_INPUTS       := flow/cts_setup.tcl flow/cts_repair.tcl flow/group_cells.tcl
+PLACE_INPUTS     := flow/scan_stitch.tcl flow/scan_domains.tcl flow/spares.tcl flow/group_cells.tcl flow/release_scan_enable.tcl flow/restore_scan_enable.tcl flow/report.tcl flow/place_report.tcl
+CTS_INPUTS       := $(wildcard tools/tree_even.tcl) flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/scan_domains.tcl flow/group_cells.tcl
 ROUTE_INPUTS     := flow/fastroute.tcl flow/route_report.tcl
 ECO_INPUTS       := flow/eco.tcl flow/group_cells.tcl flow/release_scan_enable.tcl
 GDS_INPUTS       := flow/final_setup.tcl scripts/gds_write.py
@@ -139,100 +138,117 @@ ir-map: doc/ir_map.png
 doc/ir_map.png: $(IR_RESULTS)/VDD.voltage.csv $(IR_RESULTS)/VSS.voltage.csv scripts/ir_map.py scripts/indexed_png.py
 	python3 scripts/ir_map.py --def $(FINAL_DIR)/mapd.def $(addprefix --lef ,$(MACRO_LEFS)) --ir $(IR_RESULTS) --output $@
 
-# Overrun ECO, release 1.2
-# Release 1.1 stays frozen and builds as above. The ECO patches a copy of its
-# RTL, bench and design description, synthesizes the copy, and edits the final
-# layout of 1.1 into the layout of 1.2 (flow variant overrun).
-OVERRUN_DIR       := $(BUILD)/overrun
-OVERRUN_SRC       := $(OVERRUN_DIR)/src
-OVERRUN_PATCHES   := eco/overrun_rtl.patch eco/overrun_tb.patch
-OVERRUN_SYNTH     := $(OVERRUN_DIR)/synth/mapd.v
-OVERRUN_EDIT      := $(OVERRUN_DIR)/eco
-OVERRUN_RESULTS   := $(FLOW_DIR)/results/asap7/mapd/overrun
-OVERRUN_FINAL     := $(OVERRUN_DIR)/final
-OVERRUN_LEFS      := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
-                     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
-OVERRUN_COPY_INPUTS  = design.json $(RTL_FILES) tb/mapd_tb.sv $(OVERRUN_PATCHES) scripts/eco_copy.py
-OVERRUN_PATCH_INPUTS = $(OVERRUN_SYNTH) $(FINAL_DIR)/mapd.v scripts/eco_patch.py
-OVERRUN_EDIT_INPUTS  = $(OVERRUN_EDIT)/patch.tcl $(FINAL_DIR)/mapd.def flow/overrun_eco.tcl flow/release_scan_enable.tcl
-OVERRUN_FINAL_INPUTS = $(GDS_INPUTS) scripts/eco_chains.py $(PLACE_DIR)/chains.txt
+# Functional ECO
+# A change of function comes as a patch of the RTL and a patch of the bench,
+# which are applied to a copy of the sources. The copy is synthesized, and
+# the difference is edited into the final database of the base layout (flow
+# variant change). The sources and the base layout stay as they are.
+.PHONY: change-copy change-synth change change-function change-signoff
+CHANGE_PATCHES          ?=
+CHANGE_PREFIX           ?= eco
+CHANGE_INSERTION_BUDGET ?=
+CHANGE_DIR     := $(BUILD)/change
+CHANGE_SRC     := $(CHANGE_DIR)/src
+CHANGE_SYNTH   := $(CHANGE_DIR)/synth/mapd.v
+CHANGE_EDIT    := $(CHANGE_DIR)/eco
+CHANGE_RESULTS := $(FLOW_DIR)/results/asap7/mapd/change
+CHANGE_FINAL   := $(CHANGE_DIR)/final
+CHANGE_LEFS    := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+                  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
+CHANGE_BENCH    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CHANGE_COPY_INPUTS  = design.json $(RTL_FILES) $(CHANGE_BENCH) $(CHANGE_PATCHES) scripts/eco_copy.py
+CHANGE_PATCH_INPUTS = $(CHANGE_SYNTH) $(FINAL_DIR)/mapd.v scripts/eco_patch.py $(CHANGE_EDIT)/settings.txt
+CHANGE_EDIT_INPUTS  = $(CHANGE_EDIT)/patch.tcl $(FINAL_DIR)/mapd.def flow/functional_eco.tcl flow/release_scan_enable.tcl
+CHANGE_FINAL_INPUTS = $(GDS_INPUTS) scripts/eco_chains.py $(CTS_DIR)/chains.txt
 
-# Patched copy of the RTL and bench
-overrun-copy: $(OVERRUN_SRC)/design.json
-$(OVERRUN_SRC)/design.json: $(STAMPS)/overrun_copy.hash
-	python3 scripts/eco_copy.py --copy $(OVERRUN_SRC) $(addprefix --patch ,$(OVERRUN_PATCHES))
+# Stop at once without the change's patches
+ifneq ($(filter change-copy change-synth change change-function change-signoff,$(MAKECMDGOALS)),)
+ifeq ($(strip $(CHANGE_PATCHES)),)
+$(error change: no patches given, name them as CHANGE_PATCHES="eco/NAME_rtl.patch eco/NAME_tb.patch")
+endif
+ifneq ($(filter-out $(wildcard $(CHANGE_PATCHES)),$(CHANGE_PATCHES)),)
+$(error change: patch $(filter-out $(wildcard $(CHANGE_PATCHES)),$(CHANGE_PATCHES)) is missing)
+endif
+endif
+
+# Patched copy of the RTL, bench and design description
+change-copy: $(CHANGE_SRC)/design.json
+$(CHANGE_SRC)/design.json: $(STAMPS)/change_copy.hash
+	python3 scripts/eco_copy.py --copy $(CHANGE_SRC) $(addprefix --patch ,$(CHANGE_PATCHES))
 
 # Synthesis of the copy, with the settings of the base
-overrun-synth: $(OVERRUN_SRC)/design.json
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(OVERRUN_DIR)/synth STAMPS=$(OVERRUN_DIR)/stamps \
-	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(OVERRUN_SRC)/design.json"))["files"]))')"
+change-synth: $(CHANGE_SRC)/design.json
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(CHANGE_DIR)/synth STAMPS=$(CHANGE_DIR)/stamps \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(CHANGE_SRC)/design.json"))["files"]))')"
 
 # Patch of the final netlist: the new registers and the cones that they read
-$(STAMPS)/overrun_patch.hash: | overrun-synth $(FINAL_DIR)/mapd.gds
-$(OVERRUN_EDIT)/patch.tcl: $(STAMPS)/overrun_patch.hash
-	mkdir -p $(OVERRUN_EDIT)
-	python3 scripts/eco_patch.py --base $(FINAL_DIR)/mapd.v --new $(OVERRUN_SYNTH) $(addprefix --lef ,$(OVERRUN_LEFS)) \
-	  --tcl $@.tmp --report $(OVERRUN_EDIT)/patch_report.txt
+$(CHANGE_EDIT)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "prefix=$(CHANGE_PREFIX)" | cmp -s - $@ || echo "prefix=$(CHANGE_PREFIX)" > $@
+$(STAMPS)/change_patch.hash: | change-synth $(FINAL_DIR)/mapd.gds $(CHANGE_EDIT)/settings.txt
+$(CHANGE_EDIT)/patch.tcl: $(STAMPS)/change_patch.hash
+	mkdir -p $(CHANGE_EDIT)
+	python3 scripts/eco_patch.py --base $(FINAL_DIR)/mapd.v --new $(CHANGE_SYNTH) $(addprefix --lef ,$(CHANGE_LEFS)) \
+	  --prefix $(CHANGE_PREFIX) --tcl $@.tmp --report $(CHANGE_EDIT)/patch_report.txt
 	mv $@.tmp $@
 
-# Edit of the routed layout of 1.1
-$(STAMPS)/overrun_edit.hash: | $(OVERRUN_EDIT)/patch.tcl
-$(OVERRUN_RESULTS)/5_route.odb: $(STAMPS)/overrun_edit.hash
-	rm -rf $(OVERRUN_RESULTS) $(FLOW_DIR)/logs/asap7/mapd/overrun $(FLOW_DIR)/reports/asap7/mapd/overrun
-	mkdir -p $(OVERRUN_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(OVERRUN_RESULTS)/eco_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(OVERRUN_RESULTS)/eco_start.sdc
-	$(FLOW) FLOW_VARIANT=overrun MAPD_OVERRUN_DIR=$(CURDIR)/$(OVERRUN_EDIT) MAPD_OVERRUN_PATCH=$(CURDIR)/$(OVERRUN_EDIT)/patch.tcl \
-	  RUN_SCRIPT=$(CURDIR)/flow/overrun_eco.tcl RUN_LOG_NAME_STEM=5_5_overrun run
-	cp $(FLOW_RESULTS)/5_route.sdc $(OVERRUN_RESULTS)/5_route.sdc
+# Edit of the routed base layout
+$(STAMPS)/change_edit.hash: | $(CHANGE_EDIT)/patch.tcl
+$(CHANGE_RESULTS)/5_route.odb: $(STAMPS)/change_edit.hash
+	rm -rf $(CHANGE_RESULTS) $(FLOW_DIR)/logs/asap7/mapd/change $(FLOW_DIR)/reports/asap7/mapd/change
+	mkdir -p $(CHANGE_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(CHANGE_RESULTS)/eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(CHANGE_RESULTS)/eco_start.sdc
+	$(FLOW) FLOW_VARIANT=change MAPD_ECO_CHANGE_DIR=$(CURDIR)/$(CHANGE_EDIT) MAPD_ECO_CHANGE_PATCH=$(CURDIR)/$(CHANGE_EDIT)/patch.tcl \
+	  RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=5_5_change run
+	cp $(FLOW_RESULTS)/5_route.sdc $(CHANGE_RESULTS)/5_route.sdc
 
-# Final report, layout and scan chains of 1.2
-overrun: $(OVERRUN_FINAL)/mapd.gds
-$(OVERRUN_FINAL)/mapd.gds: $(OVERRUN_RESULTS)/5_route.odb $(STAMPS)/overrun_final.hash
-	rm -rf $(OVERRUN_FINAL) $(OVERRUN_RESULTS)/6_*
-	$(FLOW) FLOW_VARIANT=overrun do-finish do-gds
-	mkdir -p $(OVERRUN_FINAL)
-	cp $(OVERRUN_RESULTS)/6_final.def $(OVERRUN_FINAL)/mapd.def
-	cp $(OVERRUN_RESULTS)/6_final.v $(OVERRUN_FINAL)/mapd.v
-	python3 scripts/eco_chains.py --chains $(PLACE_DIR)/chains.txt --inserts $(OVERRUN_EDIT)/chain_inserts.txt \
-	  --output $(OVERRUN_FINAL)/chains.txt
-	python3 scripts/gds_write.py $(OVERRUN_RESULTS)/6_final.gds $@
+# Final report, layout and scan chains of the changed layout
+change: $(CHANGE_FINAL)/mapd.gds
+$(CHANGE_FINAL)/mapd.gds: $(CHANGE_RESULTS)/5_route.odb $(STAMPS)/change_final.hash
+	rm -rf $(CHANGE_FINAL) $(CHANGE_RESULTS)/6_*
+	$(FLOW) FLOW_VARIANT=change do-finish do-gds
+	mkdir -p $(CHANGE_FINAL)
+	cp $(CHANGE_RESULTS)/6_final.def $(CHANGE_FINAL)/mapd.def
+	cp $(CHANGE_RESULTS)/6_final.v $(CHANGE_FINAL)/mapd.v
+	python3 scripts/eco_chains.py --chains $(CTS_DIR)/chains.txt --inserts $(CHANGE_EDIT)/chain_inserts.txt \
+	  --output $(CHANGE_FINAL)/chains.txt
+	python3 scripts/gds_write.py $(CHANGE_RESULTS)/6_final.gds $@
 
-# Bench, coverage and mutants of the patched copy
-overrun-function: overrun-copy
-	signoff run signoff/mapd_overrun.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) \
-	  --out $(OVERRUN_DIR)/signoff_function
+# Lock, design, bench, mutants and coverage of the patched copy
+CHANGE_SIGNOFF = signoff run signoff/mapd_change.toml -D build=$(BUILD)
+change-function: change-copy
+	$(CHANGE_SIGNOFF) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CHANGE_DIR)/signoff_function
 
-# Sign-off of release 1.2, the ECO's layout
-# The ECO keeps at least half of each clock margin of 1.1, so the insertion
-# delay at SS may reach 398 ps (1.1: 396.7 ps against 400 ps).
-export CLOCK_INSERTION_BUDGET
+# Sign-off of the changed layout, with its hand-off views and the own checks
+# CHANGE_INSERTION_BUDGET replaces the clock check's insertion budget where the
+# change's configuration keeps a margin of its own.
+CHANGE_VIEWS = HANDOFF_DIR=$(CHANGE_DIR)/handoff HANDOFF_FINAL_DIR=$(CHANGE_FINAL) \
+  HANDOFF_DB=$(CHANGE_RESULTS)/6_final.odb SIGNOFF_DIR=$(BUILD)/signoff/mapd-change
+CHANGE_OWN = SCAN_NETLIST=$(CHANGE_FINAL)/mapd.v SCAN_CHAINS=$(CHANGE_FINAL)/chains.txt \
+  SCAN_WORK=$(CHANGE_DIR)/own/scan_shift RESET_XCHECK_RTL_DIR=$(CHANGE_SRC)/rtl \
+  TARGETS_FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb TARGETS_NETLIST=$(CHANGE_FINAL)/mapd.v \
+  TARGETS_DEF=$(CHANGE_FINAL)/mapd.def CLOCK_DEF=$(CHANGE_FINAL)/mapd.def \
+  CLOCK_SPEF_SS=$(CHANGE_DIR)/handoff/mapd_ss.spef CLOCK_SPEF_FF=$(CHANGE_DIR)/handoff/mapd_ff.spef \
+  CLOCK_WORK=$(CHANGE_DIR)/own/clock_tree CLOCK_INSERTION_BUDGET=$(CHANGE_INSERTION_BUDGET)
+change-signoff: change signoff/mapd_power.toml
+	$(CHANGE_SIGNOFF) -j $(NUM_CORES) --out $(BUILD)/signoff/mapd-change $(SIGNOFF_FLAGS); command=$$?; \
+	  $(MAKE) --no-print-directory handoff $(CHANGE_VIEWS); views=$$?; \
+	  $(MAKE) --no-print-directory own-checks $(CHANGE_OWN); own=$$?; \
+	  echo "change-signoff: command exit $$command, hand-off exit $$views, own checks exit $$own"; \
+	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ]
+
+# Sign-off
 # The command's verdict, the hand-off views with their check, and the
 # project's own checks all decide. The views take their reports from the
 # sign-off run, and the clock tree check reads their parasitics. SIGNOFF_FLAGS
 # takes --record for a run whose figures are to be kept, or --release.
 SIGNOFF_FLAGS ?=
-OVERRUN_VIEWS = HANDOFF_DIR=$(OVERRUN_DIR)/handoff HANDOFF_FINAL_DIR=$(OVERRUN_FINAL) \
-  HANDOFF_DB=$(OVERRUN_RESULTS)/6_final.odb SIGNOFF_DIR=$(BUILD)/signoff/mapd-overrun
-OVERRUN_OWN = SCAN_NETLIST=$(OVERRUN_FINAL)/mapd.v SCAN_CHAINS=$(OVERRUN_FINAL)/chains.txt \
-  SCAN_WORK=$(OVERRUN_DIR)/own/scan_shift RESET_XCHECK_RTL_DIR=$(OVERRUN_SRC)/rtl \
-  TARGETS_NETLIST=$(OVERRUN_FINAL)/mapd.v TARGETS_DEF=$(OVERRUN_FINAL)/mapd.def \
-  CLOCK_DEF=$(OVERRUN_FINAL)/mapd.def CLOCK_SPEF_SS=$(OVERRUN_DIR)/handoff/mapd_ss.spef \
-  CLOCK_SPEF_FF=$(OVERRUN_DIR)/handoff/mapd_ff.spef CLOCK_WORK=$(OVERRUN_DIR)/own/clock_tree \
-  CLOCK_INSERTION_BUDGET=398
-signoff: overrun signoff/mapd_power.toml
-	signoff run signoff/mapd_overrun.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); command=$$?; \
-	  $(MAKE) --no-print-directory handoff $(OVERRUN_VIEWS); views=$$?; \
-	  $(MAKE) --no-print-directory own-checks $(OVERRUN_OWN); own=$$?; \
-	  echo "signoff: release 1.2, command exit $$command, hand-off exit $$views, own checks exit $$own"; \
-	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ]
-
-# Sign-off of release 1.1, the frozen base layout
-signoff-base: gds signoff/mapd_power.toml
+signoff: gds signoff/mapd_power.toml
 	signoff run signoff/mapd.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); command=$$?; \
 	  $(MAKE) --no-print-directory handoff; views=$$?; \
 	  $(MAKE) --no-print-directory own-checks; own=$$?; \
-	  echo "signoff: release 1.1, command exit $$command, hand-off exit $$views, own checks exit $$own"; \
+	  echo "signoff: command exit $$command, hand-off exit $$views, own checks exit $$own"; \
 	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ]
 
 # Share of cycles in which each clock gate is open at the workload

@@ -239,8 +239,9 @@ the same lane. Between the start of block pair ``p - 8`` and that of pair
 its lane (at most 6 cycles at the peak burst), 20 backward steps and the LLR
 pipeline, the estimator's accumulation and level build (about 100 cycles),
 and the table write, about 260 cycles in all. The canceller needs the tap set
-at symbol ``112p``, later still. ``D = 8`` leaves over 100 cycles of margin, and
-the lanes and the canceller assert that the epoch they use has been written.
+at symbol ``112p``, later still. ``D = 8`` leaves over 100 cycles of margin. A
+table fetch or tap set of an epoch that has not been written yet sets the
+overrun flag (see "Overrun detection").
 
 An epoch word is overwritten 32 updates later, long after every block that
 uses it has ended.
@@ -312,6 +313,75 @@ through ``mapd_clock_gate``. A read is therefore seen two cycles after its
 request. The macros' views are typical-only abstracts, and every figure that
 rests on them is an estimate.
 
+Overrun detection
+-----------------
+
+``OVERRUN`` (``STATUS`` bit 2, interface specification, "Spine overrun") tells
+you that the spine broke its rate rule and the block lost data. The rate rule
+keeps every store of the block from being overrun. At the peak burst a lane is
+offered a block every 125.75 cycles for 120 cycles of work, the table and tap
+epochs are written over 100 cycles before their use, and the LMS estimator
+finishes an update before its window slot comes round again. The front end,
+the canceller and the dealing side of the corner turn take one valid cycle per
+cycle at any rate and hold nothing that a faster spine could overwrite, and
+the LLR buffer of the corner turn reads the lanes under credit. A spine that
+breaks the rule can therefore lose data only in these stores:
+
+==================================  =================================================  =========
+Store                               Condition that loses or corrupts data              Unit
+==================================  =================================================  =========
+Lane block queue (two blocks)       a first sample arrives while two blocks are held   lane
+Sample and LLR register file        a sample or LLR write to a slot not yet read       lane
+Alpha memory and holding register   an alpha write over an unread word, or a forward   lane
+                                    write that meets a full holding register
+LLR write path                      an LLR write while the previous one is pending     lane
+Branch table                        a fetch of an epoch that is not written yet        estimator
+ICI tap sets                        a tap set used before its epoch is written         canceller
+LMS window ring (four windows)      a window overwritten before its update ran         estimator
+==================================  =================================================  =========
+
+Each lane also flags a breach of its own sequencing: a block of other than 64
+transfers, metrics cleared during a step, a backward pass without samples, and
+too many LLR reads outstanding. Each lane, the canceller and the estimator
+register the OR of their conditions in one flip-flop (``overrun``), and the
+register file keeps the OR of these six flags in its own ``overrun`` until a
+core reset. The flag is therefore set two cycles after the first write or read
+that loses data, and before the LLR that the loss corrupts can leave, because
+that LLR is computed from the store after the loss. It is complete, because
+every condition under which a store can lose data is one of the terms. While
+the rule holds, none of the conditions occurs, because the lane schedule and
+the epoch lag are derived for the peak burst. Up to release 1.1 the same
+conditions were simulation assertions, which never fired in any run, and the
+testbench reads ``OVERRUN`` = 0 at the end of every run that keeps the rule.
+In the testbench a spine of 58 valid cycles in 64 still leaves every LLR exact
+and ``OVERRUN`` at 0, while 59 in 64 overwrites an LLR slot after about 2,700
+cycles. The block therefore sustains less than the 3.73 LLRs a cycle of the
+lane schedule (59.7 valid cycles in 64), because of the lanes' stalls, but
+more than the rule.
+
+Two terms compare epochs on five bits. While the rule holds,
+``updates_done`` leads the epoch of a table fetch and of the canceller's tap
+set by 0 to 7. The first early use makes the difference negative by one or
+two, and five bits tell that from 0 to 7. Every table fetch passes through the
+estimator's table port with the epoch's low five bits in its address, so the
+estimator makes the check at the grant rather than in the lanes. That keeps
+the detection's wires inside each unit, with no net from the estimator to the
+lanes. A decision of a pair whose window is not in its slot gets no term of
+its own. A window is released only after the last decision of its pair, so a
+decision can find its slot free or holding another pair only after the window
+was overwritten, which the capture term has already flagged. A separate term
+would need the 32 flip-flops of the window pair numbers.
+
+The register file's ``overrun`` joins the status word that carries
+``CORE_READY`` and the counters (``status_held`` bit 129) and crosses to
+``pclk`` with it, as held data qualified by the synchronized request. The APB
+side keeps its copy in ``status_overrun`` and, like the ready bit, clears it
+while the core is not alive and masks it with the alive level in the read, so
+that both bits fall together at a core reset and a read in the first cycle
+after it shows 0. The worst case from the loss to a read that returns 1 is one whole status
+transfer and the capture of the next (about 68 ns at the nominal periods),
+which the interface specification rounds up to 16 ``pclk`` cycles.
+
 Clocks, resets and initialization
 ---------------------------------
 
@@ -336,8 +406,8 @@ every write to a configuration register and by the rising edge of the
 synchronized "core alive" status. A transfer starts whenever the flag is set,
 the core is alive and the handshake is idle, and it clears the flag when it
 captures the word. A write during a transfer sets the flag again, so the last
-value written always reaches the core. The core status ("alive", "ready") and
-the counters cross back the same way.
+value written always reaches the core. The core status ("alive", "ready",
+the overrun flag) and the counters cross back the same way.
 
 After a core reset the core waits for the first complete transfer, builds
 epoch 0 from the seed taps, writes the 8 warm-up zeros of block pair 0 into
@@ -538,14 +608,26 @@ builder balances the branch behind each gate against the registers without a
 gate, so a gate stands among its registers where a leaf buffer would. The tree
 is built at the slow corner with a slew aim of 48 ps at the clock pins (four
 fifths of the 60 ps limit), with its wires estimated on M5, and with its skew
-bounded to 100 ps. The clock pins of the memories are taken off before the
-tree is built and hung on the register tree afterwards. Their clock gates are
-raised to ``ICGx8DC`` and moved one level up, so that a 25 fF macro clock pin
-sees a sharp edge (45 ps at SS, against 73 ps for ``ICGx4``) and the memory is
-clocked within the insertion budget. A leaf buffer that the move leaves
-without a load is removed. A clock buffer that legalization moves out of every
-region is brought back to the centre of its loads and joins the region there.
-The figures of the last run stand in the run records.
+bounded to 100 ps. Its buffers are LVT, ``BUFx4`` and up, with a ``BUFx24``
+at the root. With the RVT buffers of releases 1.0 to 1.2 the latest sink came
+out at 388.9 ps at SS (run 21), over the 380 ps budget below, and with LVT
+buffers at 318.6 ps (trial 21m); strong RVT buffers alone did not help
+(410.5 ps, trial 21n). The builder balances the gated branches against the
+free tree only coarsely, so the built tree is evened out once more, by skew
+alone and without regard to the data paths, before any timing repair. Without
+that step the skew at FF reached 72.0 ps, over its 70 ps budget (trial 21l).
+
+The clock pins of the memories are taken off before the tree is built and
+hung on the register tree afterwards. Their clock gates are raised to
+``ICGx8DC``, so that a 25 fF macro clock pin sees a sharp edge (45 ps at SS,
+against 73 ps for ``ICGx4``). Each gate then takes its clock from the free
+part of the tree (only buffers up to the port) at the pin, within 40 um of
+the gate, whose arrival brings the memory clock nearest to 30 ps ahead of the
+mean clock arrival at the registers that write the memory, at SS
+(``MAPD_MACRO_CLOCK_LEAD``, derived in "Hold repair"). A clock buffer that the
+move leaves without a load is removed. A clock buffer that legalization moves
+out of every region is brought back to the centre of its loads and joins the
+region there. The figures of the last run stand in the run records.
 
 The builder's skew bound covers the whole tree at SS, where it is built, with
 a reserve for routing. The budgets below allow 140 ps at SS and 70 ps at FF.
@@ -564,7 +646,8 @@ on-chip variation itself.
 =======================================  ======================  ==============  ==============
 Figure                                   Clocks                  SS              FF
 =======================================  ======================  ==============  ==============
-Insertion delay, latest sink             ``clk_core``, ``pclk``  at most 400 ps  not held
+Insertion delay, latest sink             ``clk_core``, ``pclk``  at most 380 ps  not held
+Port registers against the mean arrival  ``clk_core``, ``pclk``  within 40 ps    within 50 ps
 Skew over every register and macro pin   ``clk_core``, ``pclk``  at most 140 ps  at most 70 ps
 Macro clock pin against its registers    ``clk_core``            within 130 ps   within 60 ps
 =======================================  ======================  ==============  ==============
@@ -573,10 +656,21 @@ The insertion delay is limited by the neighbor decisions. The top level aligns
 the slices to the mean clock arrival at their port registers, but a decision
 path runs from the tree of one slice into the tree of the next, and the two
 trees share nothing inside the slices. With 5% on-chip variation at each end,
-the path loses about 10% of the insertion delay, 40 ps at 400 ps. The 550 ps
-budgets of ``*_dec_out*`` and ``*_dec_in*`` leave 100 ps of the period between
-the two slices, so 60 ps remain for the top level's wire. The insertion delay
+the path loses about 10% of the insertion delay. The 550 ps budgets of
+``*_dec_out*`` and ``*_dec_in*`` leave 100 ps of the period between the two
+slices. Release 1.1 reached 396.7 ps of its 400 ps budget, which left the top
+level 60 ps for its wire and nothing for a later ECO. The budget is 380 ps, so
+the variation takes at most 38 ps and the top level keeps 62 ps, with 20 ps of
+insertion left to an ECO before the old 400 ps is reached. The insertion delay
 is smaller at FF, so it is held at SS only.
+
+The port registers are held to 40 ps of the mean clock arrival at SS, inside
+sign-off's limit of 5% of the period (50 ps), so that 10 ps stay for an ECO
+that adds or moves a port register, as the chain ends of release 1.2 did
+(48.5 ps there). The chain ends are the port registers that the layout
+chooses, so each chain takes its two ends from flip-flops whose clock arrives
+nearest the mean (see "Test mode"). The other port registers sit by their
+pins on the south edge, where the tree's leaves come out near the mean.
 
 The skew is limited by what hold repair can add. The ECO repairs hold to a
 10 ps margin with ``BUFx2`` buffers, 12 ps each at FF and 26.5 ps at SS, and
@@ -637,6 +731,70 @@ it, over about 21 ps (+22.0 to +43.4 ps in runs 6, 9 and 10a to 10d, which
 differ only in the M8 strap width).
 Every change of the flow's inputs therefore gets a whole sign-off run.
 
+Hold repair
+-----------
+
+Hold repair pads a short path with buffers until it meets hold with the
+flow's margin. In release 1.2 it left 16,457 hold buffers in the final
+netlist (17% of the placed cells, 11,009 in release 1.0). The classes below
+come from ``scripts/hold_classes.tcl`` on the final layout of release 1.2 at
+FF, which times the worst hold path behind every hold buffer and subtracts the
+buffers' own delay from its slack. That gives the slack that the path would
+have without them, and the path's clock skew (capture minus launch) and own
+delay (launch clock to data, without the buffers). Hold checks at a scan
+input are timed in ``func`` as well, with the same clocks as in ``shift``, so
+a buffer in front of a scan input serves ``shift`` and one in front of any
+other pin serves ``func``. The run record "Respin" gives the full table.
+
+===================================  =======  ===================  ===============  ===============
+Class, release 1.2 at FF             Buffers  Fails without them   Median skew      Median own
+                                              (slack < 0)          (ps)             delay (ps)
+===================================  =======  ===================  ===============  ===============
+Scan hop between chain neighbours    10,493   1,724                32.0             39.2
+Register into a memory input         5,297    4,731                44.8             65.4
+Register into register               459      62                   35 to 47         49 to 62
+Ports and scan inputs                266      188                  n/a              n/a
+Met at FF without them               (392)    none                 n/a              n/a
+===================================  =======  ===================  ===============  ===============
+
+Two causes stand behind 97% of them.
+
+Scan hops.
+    The chains were stitched by place after global placement, before the
+    tree existed, so most hops joined two flip-flops on different leaves of
+    the tree, often one behind a clock gate and one on the free tree. The hop
+    then sees the skew between two branches (32 ps at the median) against an
+    own delay of only a clock-to-output and a short wire. Most of these hops
+    meet hold at 0 ps and are padded only for the 20 ps margin of placement
+    and tree repair. Release 1.3 keeps each chain's members and orders them
+    again once the tree is built (``flow/scan_restitch.tcl``): leaf by leaf,
+    and the leaves branch by branch, down the west half of the chain's strip
+    and up the east half as before. A hop between two flip-flops of one leaf
+    sees only that leaf's wire, so its slack without buffers is its own delay
+    less the 8 ps uncertainty and the hold time, above the margin. Only the
+    hops from one leaf to the next keep a skew.
+
+Memory inputs.
+    A memory input must hold 50 ps after the clock (typical view, no corner),
+    and the memory clock arrived 45 ps after its write registers at the
+    median, because its gate sat one level above a leaf and the tree balanced
+    the gate, not the memory. The own delay of 65 ps then leaves -38 ps. In
+    release 1.3 each memory gate takes its clock from the level of the tree
+    that clocks the memory nearest to 30 ps (``MAPD_MACRO_CLOCK_LEAD``) ahead
+    of the mean arrival at the registers that write it, judged at SS in the
+    tree step. At FF, where the tree's delays are about 0.6 of those at SS,
+    that is 18 ps ahead, so a median input keeps 65 - 50 - 8 + 18 = 25 ps,
+    above the 20 ps margin. The memory's read data leave 30 ps earlier, which
+    the read paths gain in setup, and the write paths lose 30 ps of setup,
+    from registers that drive the memory pins directly.
+
+The other classes keep the repair as it is. The margins of "Timing margins"
+stay, because the flow's hold still reads up to 2.4 ps better than
+sign-off's, and routing takes up to 27 ps from placement's estimate. The
+target is at most 8,000 hold buffers in the final netlist, counted by
+``make check-targets`` from the repair's instance names (``hold*``), with hold
+met at SS and FF in both modes.
+
 Power grid and IR drop
 ----------------------
 
@@ -670,6 +828,11 @@ The RTL is frozen. The outline derived from it at 46% utilization is a die
 of 328.32 x 164.16 um (53,897 um2) with a core of 324.00 x 159.84 um
 (51,788 um2), 2:1 with the long edge south. From here on an RTL change needs
 a reason from a report, a review or a failing test.
+
+The RTL has changed after freeze once, in release 1.3. It takes in the
+overrun flag of the change request of release 1.2 (see "Overrun detection"),
+unchanged in function from the patch of the release 1.2 ECO (see "Release 1.2
+overrun ECO"). The outline stayed as frozen.
 
 Planned size
 ------------
@@ -738,93 +901,80 @@ stage. Clock gates are ICG cells whose test enable is ``scan_en``. Synthesis
 ties the test enable of the gates that it infers low, and the scan swap
 connects each of them to ``scan_en``. The scan
 ports stand in the RTL with the outputs tied low. Scan flip-flops are swapped
-in after the floorplan and stitched by location after global placement.
+in after the floorplan and stitched by location after global placement, with
+the spare flip-flops among them.
 
-Overrun flag (release 1.2)
---------------------------
+Once the tree is built, each chain is ordered again with the same members
+(``flow/scan_restitch.tcl``). The order visits the chain's flip-flops leaf net
+by leaf net, and the leaves by the net above them, down the west half of the
+chain's strip and back up the east half, so that most hops join two
+flip-flops of one leaf and see no skew between branches. Each chain then takes
+its first and its last flip-flop from the leaf, among the first and the last
+fifth of the chain by the north edge, whose register arrives nearest the mean
+clock arrival. A synchronizer's first stage is never chosen, so no chain ends
+on one. The tree step writes the chain list again, and the own scan shift
+check reads that list.
 
-Release 1.2 adds ``OVERRUN`` (``STATUS`` bit 2, interface specification
+Spare cells
+-----------
+
+Spare cells let a later change be made in the metal layers alone. A group of
+14 cells stands at each point of a grid of 12 by 5 over the core, 27 um by
+32 um apart, and a point that falls on a macro or its 4 um surround moves
+up, down, east or west, whichever way is shortest, until it is clear. Every
+standard cell then lies within 25 um of a group, which ``make check-targets``
+measures on the final layout.
+
+=================  =====  ===================================================
+Cell               Count  Use
+=================  =====  ===================================================
+``INVx2``          2      inverter, or the select inverter of the multiplexer
+``BUFx2``          2      buffer or delay
+``NAND2x1``        2      two-input NAND
+``NOR2x1``         2      two-input NOR
+``AOI22x1``        1      AND-OR-invert
+``OAI22x1``        1      OR-AND-invert
+``AO22x1``         1      two-input multiplexer with an inverter, because the
+                          library has no multiplexer cell
+``SDFHx1``         2      scan flip-flop
+``TIELOx1``        1      ties the group's inputs
+=================  =====  ===================================================
+
+The groups are made after global placement (``flow/spares.tcl``), at the
+grid points, and legalized with the other cells. Every gate input is tied to
+the group's tie cell, and the outputs stay open. Gates, tie cell and tie net
+are marked do-not-touch, so repair neither sizes nor removes them. The spare
+flip-flops are left free of that mark, because the tree builder does not
+clock a fixed flip-flop. They take ``clk_core`` at the port net before the
+tree is built, so the tree builder clocks them on the free tree like any
+register, their scan enable is ``scan_en``, their data input is tied low, and
+stitching puts them on the chain of their strip, so that the shift test
+covers them and a change that uses one rewires only its data input and output.
+In ``func`` each spare flip-flop loads its leaf like a register and draws its
+clock pin's power. The groups are listed with their places in
+``build/place/spares.txt`` and in the integration notes. Reports count the
+spare cells beside the function's cells, never as function.
+
+
+Release 1.2 overrun ECO
+-----------------------
+
+The change request of release 1.2 added ``OVERRUN`` (interface specification,
 "Spine overrun") as a functional ECO on the final layout of release 1.1. The
-RTL and the scripts of 1.1 stay as they are, so ``make gds`` still builds the
-1.1 layout. The RTL change is ``eco/overrun_rtl.patch`` and the bench change
-``eco/overrun_tb.patch``, which ``make overrun-copy`` applies to a copy in
-``build/overrun/src``. ``make overrun`` synthesizes the copy, takes the
-changed logic into the final database of 1.1 and writes the 1.2 layout.
-
-Detection
-^^^^^^^^^
-
-The rate rule keeps every store of the block from being overrun. At the peak
-burst a lane is offered a block every 125.75 cycles for 120 cycles of work,
-the table and tap epochs are written over 100 cycles before their use, and the
-LMS estimator finishes an update before its window slot comes round again.
-The front end, the canceller and the dealing side of the corner turn take one
-valid cycle per cycle at any rate and hold nothing that a faster spine could
-overwrite, and the LLR buffer of the corner turn reads the lanes under credit.
-A spine that breaks the rule can therefore lose data only in these stores:
-
-==================================  =================================================  =========
-Store                               Condition that loses or corrupts data              Unit
-==================================  =================================================  =========
-Lane block queue (two blocks)       a first sample arrives while two blocks are held   lane
-Sample and LLR register file        a sample or LLR write to a slot not yet read       lane
-Alpha memory and holding register   an alpha write over an unread word, or a forward   lane
-                                    write that meets a full holding register
-LLR write path                      an LLR write while the previous one is pending     lane
-Branch table                        a fetch of an epoch that is not written yet        estimator
-ICI tap sets                        a tap set used before its epoch is written         canceller
-LMS window ring (four windows)      a window overwritten before its update ran         estimator
-==================================  =================================================  =========
-
-Release 1.1 asserts against each of these conditions in simulation, together
-with the lanes' checks of their own sequencing (a block of other than 64
-transfers, metrics cleared during a step, a backward pass without samples,
-too many LLR reads outstanding). Release 1.2 turns these assertions into
-logic. Each lane, the canceller and the estimator register the OR of their
-conditions in one flip-flop, and the register file keeps the OR of these six
-flags in ``overrun`` until a core reset. The flag is therefore set
-two cycles after the first write or read that loses data, and before the LLR
-that the loss corrupts can leave, because that LLR is computed from the store
-after the loss. It is complete, because every condition under which a store
-can lose data is one of the terms. While the rule holds, none of the
-conditions occurs, because the lane schedule and the epoch lag are derived
-for the peak burst. The release 1.1 assertions, which test the same
-conditions, never fired in any run, and the bench of 1.2 reads ``OVERRUN`` =
-0 at the end of every run that keeps the rule. In the bench a spine of 58
-valid cycles in 64 still leaves every LLR exact and ``OVERRUN`` at 0, while 59
-in 64 overwrites an LLR slot after about 2,700 cycles. The block therefore
-sustains less than the 3.73 LLRs a cycle of the lane schedule (59.7 valid
-cycles in 64), because of the lanes' stalls, but more than the rule.
-
-Two terms compare epochs on five bits, where the assertions used sixteen.
-While the rule holds, ``updates_done`` leads the epoch of a table fetch and of
-the canceller's tap set by 0 to 7. The first early use makes the difference
-negative by one or two, and five bits tell that from 0 to 7. The lanes
-asserted the table check themselves, but every fetch passes through the
-estimator's table port with the epoch's low five bits in its address, so the
-estimator makes the check at the grant. That keeps the patch's wires inside
-each unit, with no net from the estimator to the lanes. The estimator's other assertion, a
-decision of a pair whose window is not in its slot, gets no term. A window is
-released only after the last decision of its pair, so a decision can find its
-slot free or holding another pair only after the window was overwritten, which
-the capture term has already flagged. The check needed the 32 flip-flops of
-the window pair numbers, which release 1.1 kept for simulation only.
-
-``overrun`` joins the status word that carries ``CORE_READY`` and the
-counters (``status_held`` bit 129) and crosses to ``pclk`` with it, as held
-data qualified by the synchronized request. The APB side keeps its copy in
-``status_overrun`` and, like the ready bit, clears it while the core is not
-alive and masks it with the alive level in the read, so that both bits fall
-together at a core reset and a read in the first cycle after it shows 0. The
-worst case from the loss to a read that returns 1 is one whole status
-transfer and the capture of the next (about 68 ns at the nominal periods),
-which the interface specification rounds up to 16 ``pclk`` cycles.
+RTL and the scripts of 1.1 stayed as they were. The RTL and bench changes were
+patches applied to a copy of the frozen sources, and the ECO synthesized the
+copy, took the changed logic into the final database of 1.1 and wrote the 1.2
+layout. Since release 1.3 the flag stands in the sources (see "Overrun
+detection"), and the layout is built from them. Release 1.2 builds from its
+commit (17fa9ba) with ``make signoff``, which runs the ECO and signs off its
+layout. This section keeps the record of how the ECO sized and placed the
+change and which targets it had to meet.
 
 Size and placement
 ^^^^^^^^^^^^^^^^^^
 
-Synthesis of the patched copy, with the settings of 1.1 (``make
-overrun-synth``), has 19 flip-flops more than 1.1:
+Synthesis of the patched copy, with the settings of 1.1, has 19 flip-flops
+more than 1.1:
 
 =====================  ==========================================================  ==========
 Unit                   New flip-flops                                              Cone cells

@@ -62,6 +62,12 @@ export PLACE_DENSITY          = 0.56
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(MAPD_FLOW_DIR)/scan_stitch.tcl
+
+# Spare cells
+# A grid of 12 by 5 groups of 14 cells puts a group within about 20 um of
+# every standard cell, for 840 cells, 1% of the placed cells.
+export MAPD_SPARE_COLUMNS = 12
+export MAPD_SPARE_ROWS    = 5
 export PRE_RESIZE_TCL         = $(MAPD_FLOW_DIR)/release_scan_enable.tcl
 export POST_RESIZE_TCL        = $(MAPD_FLOW_DIR)/restore_scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL   = $(MAPD_FLOW_DIR)/group_cells.tcl
@@ -84,6 +90,10 @@ export CTS_CLUSTER_SIZE       = 24
 export CTS_CLUSTER_DIAMETER   = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(MAPD_FLOW_DIR)/cts_setup.tcl
+# Memories are clocked this far ahead of the registers that write them, so
+# that their inputs meet the 50 ps hold time without hold buffers.
+export MAPD_MACRO_CLOCK_LEAD  = 30
+export MAPD_MACRO_CLOCK_REACH = 40
 export POST_CTS_TCL           = $(MAPD_FLOW_DIR)/cts_repair.tcl
 export MAPD_CTS_DIR          ?= $(WORK_HOME)/../cts
 

@@ -1,5 +1,13 @@
 # Clock tree repair
 
+# Even out the register tree
+# The tree builder balances the branches behind the clock gates against the
+# free tree only coarsely. Where the router has a command that evens out a
+# built tree by skew alone, the flow's tool settings name a script for it.
+if {[info exists ::env(MAPD_TREE_EVEN_TCL)] && $::env(MAPD_TREE_EVEN_TCL) ne ""} {
+  source $::env(MAPD_TREE_EVEN_TCL)
+}
+
 # Hang the memory clock pins back on their gates
 foreach item $::mapd_macro_clocks {
   lassign $item iterm net
@@ -7,71 +15,224 @@ foreach item $::mapd_macro_clocks {
 }
 puts "cts: [llength $::mapd_macro_clocks] memory clock pins reconnected"
 
-# Move each memory clock gate one level up the tree
-# The gate and its load add about 100 ps behind a leaf of the tree, so the
-# gate takes its clock from the leaf buffer's input (never past an inverter)
-# and the memory is clocked close to the registers around it.
-foreach item $::mapd_macro_clocks {
-  lassign $item iterm net
-  foreach driver [$net getITerms] {
-    set gate [$driver getInst]
-    if {![$driver isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
-      continue
-    }
-    set clock_pin [$gate findITerm CLK]
-    set leaf [$clock_pin getNet]
-    foreach leaf_driver [$leaf getITerms] {
-      set buffer [$leaf_driver getInst]
-      if {[$leaf_driver isOutputSignal] && [string match BUF* [[$buffer getMaster] getName]]} {
-        $clock_pin disconnect
-        $clock_pin connect [[$buffer findITerm A] getNet]
-      }
-    }
-  }
-}
-
-# Remove the leaf buffers that the move left without a load
-# A memory gate can be the only load of its leaf buffer, which then drives
-# nothing and would stay as a clock net without parasitics.
-set removed 0
-foreach item $::mapd_macro_clocks {
-  lassign $item iterm net
-  foreach driver [$net getITerms] {
-    set gate [$driver getInst]
-    if {![$driver isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
-      continue
-    }
-    set upper [[$gate findITerm CLK] getNet]
-    foreach candidate [$upper getITerms] {
-      set buffer [$candidate getInst]
-      if {[$candidate isInputSignal] && [string match BUF* [[$buffer getMaster] getName]]} {
-        set output [[$buffer findITerm Y] getNet]
-        if {$output ne "NULL" && [llength [$output getITerms]] == 1} {
-          odb::dbInst_destroy $buffer
-          odb::dbNet_destroy $output
-          incr removed
-        }
-      }
-    }
-  }
-}
-puts "cts: $removed leaf buffers without a load removed"
-
 # Strengthen the gates that drive the memory clocks
 # A memory clock pin loads its gate with 25 fF, on which an ICGx1 takes
 # 180 ps at SS and breaks the slew limit, and ICGx4 73 ps. ICGx8DC takes
-# 45 ps, which keeps the memory within the insertion budget of the registers
-# that the gate sits among.
+# 45 ps.
 set db [ord::get_db]
+set macro_gates {}
 foreach item $::mapd_macro_clocks {
   lassign $item iterm net
   foreach driver [$net getITerms] {
     set gate [$driver getInst]
     if {[$driver isOutputSignal] && [regexp {^ICGx[0-9p]+(DC)?_ASAP7_75t_(R|L|SL)$} [[$gate getMaster] getName] -> dc vt]} {
       $gate swapMaster [$db findMaster ICGx8DC_ASAP7_75t_$vt]
+      lappend macro_gates [list $iterm $gate]
     }
   }
 }
+
+# Registers that launch into a memory clock pin's inputs
+# The register file's write pins start with w and its read pins with r, and
+# take the clock of that side. The search runs back through the logic in
+# front of the pins, up to the first registers.
+proc launch_registers {iterm} {
+  set macro [$iterm getInst]
+  set clock_name [[$iterm getMTerm] getName]
+  set side [expr {$clock_name eq "clk" ? "" : [string index $clock_name 0]}]
+  set front {}
+  foreach input [$macro getITerms] {
+    set pin_name [[$input getMTerm] getName]
+    if {[$input isInputSignal] && $pin_name ne $clock_name && [string match $side* $pin_name] && [$input getNet] ne "NULL"} {
+      lappend front [$input getNet]
+    }
+  }
+  set registers {}
+  set seen [dict create]
+  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach candidate [$net getITerms] {
+        if {![$candidate isOutputSignal]} {
+          continue
+        }
+        set driver [$candidate getInst]
+        set master [$driver getMaster]
+        if {[string match SDFH* [$master getName]]} {
+          lappend registers $driver
+        } elseif {![$master isBlock]} {
+          foreach driver_input [$driver getITerms] {
+            if {[$driver_input isInputSignal] && [$driver_input getNet] ne "NULL"} {
+              lappend next [$driver_input getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [lsort -unique $registers]
+}
+
+proc late_arrival {inst pin} {
+  return [get_property [sta::find_pin "[string map {\\ {}} [$inst getName]]/$pin"] arrival_max_rise]
+}
+
+# Free clock nets of the tree, each with its driver's output pin
+# A net counts as free where only buffers stand between it and the clock
+# port, so that a memory gate hung on it is not gated twice.
+proc free_tree_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set free 1
+    set upper [[$inst findITerm A] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+      if {$upper eq "NULL"} {
+        set free 0
+        break
+      }
+      if {[llength [$upper getBTerms]] > 0} {
+        break
+      }
+      set driver NULL
+      foreach iterm [$upper getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        set free 0
+        break
+      }
+      set upper [[$driver findITerm A] getNet]
+    }
+    if {$free} {
+      lappend nets [list $net $inst]
+    }
+  }
+  return $nets
+}
+
+# Hang each memory clock gate where the memory is clocked ahead of its registers
+# A memory input must hold 50 ps after the clock, against the registers' own
+# clock-to-output and wire, so the memory is clocked MAPD_MACRO_CLOCK_LEAD
+# ahead of the mean clock arrival at the registers that write it. The gate
+# takes its clock from the free net of the tree whose arrival at a pin
+# within MAPD_MACRO_CLOCK_REACH of the gate comes nearest that aim, once the
+# delay from the gate's clock pin to the memory is added, as measured on the
+# gate's own leaf.
+set ::clock_tree_built 1
+read_sdc $::env(MAPD_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set lead $::env(MAPD_MACRO_CLOCK_LEAD)
+set reach [expr {$::env(MAPD_MACRO_CLOCK_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set candidates {}
+foreach item [free_tree_nets] {
+  lassign $item net driver
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [[$load getInst] getLocation] x y
+      lappend candidates [list $net $x $y [late_arrival [$load getInst] [[$load getMTerm] getName]]]
+    }
+  }
+}
+puts "cts: [llength $candidates] pins on free clock nets to hang memory gates beside"
+foreach item $macro_gates {
+  lassign $item iterm gate
+  set registers [launch_registers $iterm]
+  if {[llength $registers] == 0} {
+    error "cts: no launching register found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [late_arrival $register CLK]}]
+  }
+  set aim [expr {$sum / [llength $registers] - $lead}]
+  set clock_pin [$gate findITerm CLK]
+  set macro_name [[$iterm getMTerm] getName]
+  set start_arrival [late_arrival [$iterm getInst] $macro_name]
+  set gate_delay [expr {$start_arrival - [late_arrival $gate CLK]}]
+  lassign [$gate getLocation] gate_x gate_y
+
+  # Pick a pin, measure, and pick again with the error taken off the aim
+  # The wire from the chosen pin to the gate adds delay that the pick does
+  # not foresee, so up to four picks are tried and the best one kept.
+  set correction 0.0
+  set kept [list [$clock_pin getNet] $start_arrival]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set best ""
+    set best_offset 1e9
+    foreach candidate $candidates {
+      lassign $candidate net x y arrival
+      if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+        continue
+      }
+      set offset [expr {abs($arrival + $gate_delay - ($aim - $correction))}]
+      if {$offset < $best_offset} {
+        set best_offset $offset
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    estimate_parasitics -placement
+    set arrival [late_arrival [$iterm getInst] $macro_name]
+    if {abs($arrival - $aim) < abs([lindex $kept 1] - $aim)} {
+      set kept [list $best $arrival]
+    }
+    if {abs($arrival - $aim) < 5.0} {
+      break
+    }
+    set correction [expr {$correction + $arrival - $aim}]
+  }
+  lassign $kept net arrival
+  if {[$clock_pin getNet] ne $net} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set arrival [late_arrival [$iterm getInst] $macro_name]
+  }
+  puts [format "cts: %s/%s from %.1f ps to %.1f ps on %s, aim %.1f ps (%d registers)" \
+          [[$iterm getInst] getName] $macro_name $start_arrival $arrival [[$clock_pin getNet] getName] $aim [llength $registers]]
+}
+
+# Remove the leaf buffers that the moves left without a load
+# A memory gate can be the only load of its leaf buffer, which then drives
+# nothing and would stay as a clock net without parasitics.
+set removed 1
+set total_removed 0
+while {$removed} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      incr total_removed
+    }
+  }
+}
+puts "cts: $total_removed clock buffers without a load removed"
 
 # Bring the tree's buffers into the regions of their registers
 source [file join [file dirname [info script]] group_cells.tcl]
@@ -81,6 +242,10 @@ source [file join [file dirname [info script]] group_cells.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(MAPD_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Order the scan chains along the tree
+source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
 
 # Repair setup and hold, then legalize

@@ -3,92 +3,12 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Trace a clock pin back to its port through gates and buffers
-proc clock_port {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set input [$driver findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm A]
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
+# Add the spare cells, whose flip-flops join the chains
+file mkdir $::env(MAPD_PLACE_DIR)
+source [file join [file dirname [info script]] spares.tcl]
 
-# Find what drives a pin, through buffers and inverters
-proc data_source {net} {
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return {none {}}
-    }
-    set master [[$driver getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master] && [$driver findITerm A] ne "NULL"} {
-      set net [[$driver findITerm A] getNet]
-      continue
-    }
-    return [list cell $driver]
-  }
-  return {none {}}
-}
-
-# Sort the scan flip-flops by clock
-set domain_flops(clk_core) {}
-set domain_flops(pclk) {}
-array set domain {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
-  if {![info exists domain_flops($clock)]} {
-    error "scan: [$inst getName] is clocked from '$clock', which has no chain"
-  }
-  lappend domain_flops($clock) $inst
-  set domain($inst) $clock
-}
-
-# Mark synchronizer first stages
-# A first stage takes its data from an input port or from a register of the
-# other clock, and must not end a chain.
-array set first_stage {}
-foreach inst [array names domain] {
-  lassign [data_source [[$inst findITerm D] getNet]] kind source
-  set crossing 0
-  if {$kind eq "port" && ![string match scan_* $source]} {
-    set crossing [expr {![regexp {^(spine_|left_dec|right_dec|apb_)} $source]}]
-  } elseif {$kind eq "cell" && [info exists domain($source)] && $domain($source) ne $domain($inst)} {
-    set crossing 1
-  }
-  set first_stage($inst) $crossing
-}
+source [file join [file dirname [info script]] scan_domains.tcl]
+scan_domains
 
 # Order a chain down the west half and back up the east half
 proc order_chain {flops} {

@@ -182,7 +182,7 @@ class Routing:
 # Final layout
 def read_def(path, layers, vias, masters):
     result = {"die": None, "dbu": None, "macros": [], "pin_layers": {}, "special_signal_nets": [],
-              "unknown_masters": set()}
+              "unknown_masters": set(), "spare_groups": [], "cell_places": []}
     routing = Routing(layers, dict(vias))
     with open(path) as handle:
         for line in handle:
@@ -214,6 +214,14 @@ def read_def(path, layers, vias, masters):
                         result["unknown_masters"].add(master)
                         continue
                     if masters[master]["class"] != "BLOCK":
+                        if "PLACED" in tokens or "FIXED" in tokens:
+                            at = tokens.index("PLACED" if "PLACED" in tokens else "FIXED")
+                            place = (int(tokens[at + 2]), int(tokens[at + 3]))
+                            clean = name.replace("\\", "")
+                            if clean.startswith("spare_") and master.startswith("TIELO"):
+                                result["spare_groups"].append((clean[:-len("_tie")], place))
+                            elif not master.startswith(PHYSICAL_ONLY) and not clean.startswith("spare_"):
+                                result["cell_places"].append(place)
                         continue
                     status = next((token for token in tokens if token in ("PLACED", "FIXED", "COVER")), None)
                     if status:
@@ -245,7 +253,7 @@ def read_def(path, layers, vias, masters):
 def read_netlist(path):
     instance = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
     keywords = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
-    cells = {}
+    cells, names = {}, {"hold": 0, "spare": 0}
     with open(path) as handle:
         for line in handle:
             if line.startswith("module "):
@@ -253,7 +261,12 @@ def read_netlist(path):
             match = instance.match(line)
             if match and match.group(1) not in keywords:
                 cells[match.group(1)] = cells.get(match.group(1), 0) + 1
-    return cells
+                name = match.group(2).lstrip("\\")
+                if name.startswith("hold"):
+                    names["hold"] += 1
+                elif name.startswith("spare_"):
+                    names["spare"] += 1
+    return cells, names
 
 
 # Floorplan area query
@@ -296,8 +309,13 @@ def main():
     parser.add_argument("--highest-layer", default="M7")
     parser.add_argument("--macros", type=int, default=9)
     parser.add_argument("--orientations", default="R0,MY")
+    parser.add_argument("--hold-buffers", type=int, default=8000)
+    parser.add_argument("--spare-reach", type=float, default=25.0, help="largest distance of a cell to a spare group, um")
+    parser.add_argument("--spare-groups", type=int, default=60)
     arguments = parser.parse_args()
     rows = []
+    names = None
+    total = 0
 
     def row(target, limit, measured, good):
         rows.append((target, limit, measured, "PASS" if good else "FAIL"))
@@ -345,7 +363,7 @@ def main():
         if not os.path.isfile(arguments.netlist):
             raise Unparsed(f"missing {arguments.netlist}")
         say(f"reading {arguments.netlist}")
-        cells = read_netlist(arguments.netlist)
+        cells, names = read_netlist(arguments.netlist)
         by_vt, physical, other = {"R": 0, "L": 0, "SL": 0}, 0, {}
         for cell, count in cells.items():
             match = STANDARD_CELL.search(cell)
@@ -368,6 +386,18 @@ def main():
     except (Unparsed, OSError) as error:
         say(f"SLVT share: {error}")
         row(target, limit, "not measured", False)
+
+    # Hold buffers and spare cells of the final netlist
+    # Hold repair names its buffers hold*, and the spare cells are spare_*.
+    target = "hold buffers"
+    limit = f"<= {arguments.hold_buffers}"
+    if names is None:
+        row(target, limit, "not measured", False)
+    else:
+        function = total - names["spare"]
+        say(f"  cells of the function {function}, hold buffers among them {names['hold']}, spare cells {names['spare']}")
+        row(target, limit, f"{names['hold']} of {function} function cells ({100 * names['hold'] / function:.1f} %)",
+            names["hold"] <= arguments.hold_buffers)
 
     # Final layout: outline, routing layers and macros
     layout = None
@@ -434,6 +464,23 @@ def main():
         counts = ", ".join(f"{count} {name}" for name, count in sorted(orientations.items()))
         row(target, limit, f"{len(layout['macros'])} ({counts})",
             len(layout["macros"]) == arguments.macros and set(orientations) <= set(wanted))
+    else:
+        row(target, limit, "not measured", False)
+
+    target = "spare groups"
+    limit = f"{arguments.spare_groups}, every cell within {arguments.spare_reach:g} um of one"
+    if layout and layout["spare_groups"] and layout["cell_places"]:
+        dbu = layout["dbu"]
+        groups = [place for _, place in layout["spare_groups"]]
+        farthest, far_place = 0.0, None
+        for x, y in layout["cell_places"]:
+            nearest = min(((x - gx) ** 2 + (y - gy) ** 2) for gx, gy in groups) ** 0.5 / dbu
+            if nearest > farthest:
+                farthest, far_place = nearest, (x / dbu, y / dbu)
+        say(f"  {len(groups)} spare groups, {len(layout['cell_places'])} cells, the farthest at "
+            f"({far_place[0]:.1f}, {far_place[1]:.1f}) um, {farthest:.1f} um from a group")
+        row(target, limit, f"{len(groups)}, farthest cell {farthest:.1f} um",
+            len(groups) == arguments.spare_groups and farthest <= arguments.spare_reach)
     else:
         row(target, limit, "not measured", False)
 

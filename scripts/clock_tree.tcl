@@ -214,8 +214,9 @@ say "arrivals at [dict size $arrivals] clock pins"
 # Measure insertion delay and skew of each clock
 # The skew budget is five hold buffers (BUFx2, 12 ps at FF and 26.5 ps at SS)
 # and the ECO's 10 ps hold margin, in the delays of the corner that is timed.
-# An ECO may hold the insertion delay to a tighter budget of its own.
-set insertion_budget 400
+# The insertion budget leaves 20 ps of the decision paths' 400 ps to the top
+# level. An ECO may hold the insertion delay to a budget of its own.
+set insertion_budget 380
 if {[info exists ::env(CLOCK_INSERTION_BUDGET)] && $::env(CLOCK_INSERTION_BUDGET) ne ""} {
   set insertion_budget $::env(CLOCK_INSERTION_BUDGET)
 }

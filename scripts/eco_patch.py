@@ -43,6 +43,7 @@ def read_lef_pins(paths):
 class Netlist:
     def __init__(self, path, directions):
         text = open(path).read()
+        self.directions = directions
         self.cells = {}
         self.driver = {}
         self.loads = collections.defaultdict(list)
@@ -72,6 +73,21 @@ class Netlist:
     def sequential(self, name):
         return bool(SEQUENTIAL.match(self.cells[name][0]))
 
+    def clock_gate(self, name):
+        # Clock gate in front of a register, through the buffers and inverters of a clock tree
+        net = self.cells[name][1].get("CLK")
+        for _ in range(40):
+            cell, _ = self.driver.get(net, ("", ""))
+            if cell == "":
+                return ""
+            master, pins = self.cells[cell]
+            if master.startswith("ICG"):
+                return cell
+            if not re.match(r"^(BUF|INV|CKINV|HB)", master):
+                return ""
+            net = next(n for p, n in pins.items() if self.directions[master].get(p) != "OUTPUT")
+        return ""
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -80,7 +96,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--prefix", default="eco_overrun")
+    parser.add_argument("--prefix", default="eco", help="start of the names of new cells and nets")
     args = parser.parse_args()
 
     directions = read_lef_pins(args.lef)
@@ -89,7 +105,15 @@ def main():
     new = Netlist(args.new, directions)
 
     # Registers that the patch adds
-    new_registers = sorted(name for name in new.cells if new.sequential(name) and name not in base.cells)
+    # Clock gates are not among them. Synthesis gates by its timing estimate of
+    # the whole design, so the patched netlist can number, add or drop gates
+    # anywhere. The registers of the base keep their gates, and a new register
+    # takes the branch of a sibling below.
+    new_registers = sorted(name for name in new.cells
+                           if new.sequential(name) and name not in base.cells and not new.cells[name][0].startswith("ICG"))
+    new_gates = sum(1 for name in new.cells if new.cells[name][0].startswith("ICG") and name not in base.cells)
+    if new_gates:
+        print(f"eco-patch: {new_gates} clock gates of the new netlist have no namesake in the base and are left out")
     for name in new_registers:
         if not new.cells[name][0].startswith("DFFHQN"):
             sys.exit(f"eco-patch: new register {name} is a {new.cells[name][0]}, which the patch can't place")
@@ -128,6 +152,9 @@ def main():
             continue
         if tainted(pins["D"]):
             changed.append(name)
+            # A gated register's next state holds no enable, which an ungated one of the base would lose
+            if new.clock_gate(name) and not base.clock_gate(name):
+                sys.exit(f"eco-patch: changed register {name} is gated in the new netlist only, which the patch does not handle")
     changed_outputs = sorted(net for net in new.outputs if tainted(net))
     if changed_outputs:
         sys.exit(f"eco-patch: outputs {changed_outputs} change without a register, which the patch does not handle")
@@ -161,9 +188,10 @@ def main():
         if cell == "":
             clocks[name] = ("port", clock_net)
             continue
-        siblings = [load for load, pin in new.loads[clock_net] if load != name and load in base.cells and pin == "CLK"]
+        siblings = [load for load, pin in new.loads[clock_net]
+                    if load != name and load in base.cells and pin == "CLK" and base.clock_gate(load)]
         if not siblings:
-            sys.exit(f"eco-patch: {name} is gated by {cell} with no existing register behind it")
+            sys.exit(f"eco-patch: {name} is gated by {cell} with no register behind it that the base gates")
         stem = re.sub(r"\[\d+\]\$.*", "", name)
         siblings.sort(key=lambda s: (re.sub(r"\[\d+\]\$.*", "", s) != stem, s))
         clocks[name] = ("sibling", siblings)

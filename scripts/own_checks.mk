@@ -4,7 +4,7 @@
 
 # Scan shift through every chain of a netlist
 SCAN_NETLIST ?= build/final/mapd.v
-SCAN_CHAINS  ?= build/place/chains.txt
+SCAN_CHAINS  ?= build/cts/chains.txt
 SCAN_SEED    ?= 1
 SCAN_WORK    ?= build/own/scan_shift
 SCAN_SHIFT_COMMAND = python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \

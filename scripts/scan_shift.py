@@ -181,7 +181,7 @@ def write_chain_include(chains, path):
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist")
     parser.add_argument("--netlist", default="build/final/mapd.v")
-    parser.add_argument("--chains", default="build/place/chains.txt")
+    parser.add_argument("--chains", default="build/cts/chains.txt")
     parser.add_argument("--work", default="build/own/scan_shift")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)

@@ -89,9 +89,15 @@ from = ["u_regs.status_held"]
 reason = "status and counters held stable while their request is up, captured under the synchronized request"
 
 # Power at the workload
-# Release 1.1 gates the clocks of the register banks. The specification
-# predicts 78.4 mW from the workload's activity, against 96.2 mW in release
-# 1.0.
+# The clocks of the register banks are gated since release 1.1, which drew
+# 80.0 mW against 96.2 mW in release 1.0.
 [[goal]]
 figure = "power_mw"
 max = 88
+
+# Port registers against the mean clock arrival
+# The specification holds them to 40 ps at SS, inside the 50 ps limit, so
+# that a later ECO keeps room at the ports ("Clock tree").
+[[goal]]
+figure = "port_skew_ns"
+max = 0.040

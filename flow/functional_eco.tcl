@@ -1,10 +1,10 @@
-# Overrun ECO on the final layout of release 1.1
+# Functional ECO on a final layout
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
-set eco_dir $::env(MAPD_OVERRUN_DIR)
+set eco_dir $::env(MAPD_ECO_CHANGE_DIR)
 file mkdir $eco_dir
 
 set ::clock_tree_built 1
@@ -22,7 +22,7 @@ foreach net [$block getNets] {
     dict set start_pins [$net getName] [llength [$net getITerms]]
   }
 }
-puts "overrun-eco: start holds [dict size $start_cells] cells"
+puts "functional-eco: start holds [dict size $start_cells] cells"
 
 # Commands of the patch script
 set eco_cells {}
@@ -44,7 +44,7 @@ proc find_inst {name} {
     set inst [$block findInst [db_name $name]]
   }
   if {$inst eq "NULL"} {
-    error "overrun-eco: cell $name is missing"
+    error "functional-eco: cell $name is missing"
   }
   return $inst
 }
@@ -65,7 +65,7 @@ proc eco_find_net {kind name} {
     set net [[$block findBTerm $name] getNet]
   }
   if {$net eq "NULL"} {
-    error "overrun-eco: net $name of kind $kind is missing"
+    error "functional-eco: net $name of kind $kind is missing"
   }
   return $net
 }
@@ -79,7 +79,7 @@ proc eco_cell {name master} {
   global block db eco_cells
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   if {$inst eq "NULL"} {
-    error "overrun-eco: can't create $name of $master"
+    error "functional-eco: can't create $name of $master"
   }
   lappend eco_cells $inst
 }
@@ -94,7 +94,7 @@ proc eco_register {name master kind clock} {
   global block db eco_registers eco_clock_sources
   set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
   if {$inst eq "NULL"} {
-    error "overrun-eco: can't create register $name"
+    error "functional-eco: can't create register $name"
   }
   lappend eco_registers $inst
   dict set eco_clock_sources $name [list $kind $clock]
@@ -254,7 +254,7 @@ foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] [get_f
     dict set port_registers [string range $pin_name 0 [expr {$slash - 1}]] 1
   }
 }
-puts "overrun-eco: [dict size $port_registers] registers at the ports"
+puts "functional-eco: [dict size $port_registers] registers at the ports"
 
 # Latest clock pin of the tree, registers and memories
 proc latest_clock_pin {tag} {
@@ -273,7 +273,7 @@ proc latest_clock_pin {tag} {
       set latest [expr {max($latest, [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise])}]
     }
   }
-  puts [format "overrun-eco: %s, latest clock pin at %.1f ps" $tag $latest]
+  puts [format "functional-eco: %s, latest clock pin at %.1f ps" $tag $latest]
 }
 latest_clock_pin start
 
@@ -324,11 +324,11 @@ proc leaf_allowed {leaf {strict 1}} {
   }
   return [expr {[dict get $parent_latest $parent] < $tree_latest - 15.0}]
 }
-puts "overrun-eco: latest register clock pin at [format %.1f $tree_latest] ps"
+puts "functional-eco: latest register clock pin at [format %.1f $tree_latest] ps"
 
 # Apply the patch
-source $::env(MAPD_OVERRUN_PATCH)
-puts "overrun-eco: patch adds [llength $eco_cells] cells and [llength $eco_registers] registers, removes [llength $eco_removed] cells"
+source $::env(MAPD_ECO_CHANGE_PATCH)
+puts "functional-eco: patch adds [llength $eco_cells] cells and [llength $eco_registers] registers, removes [llength $eco_removed] cells"
 
 # Choose each new register's neighbour
 # A register clocked straight from a port takes the branch of the nearest
@@ -336,9 +336,11 @@ puts "overrun-eco: patch adds [llength $eco_cells] cells and [llength $eco_regis
 # synchronizers. A register behind a clock gate takes the branch of an allowed
 # register of its own bank. Where every leaf under a parent of port registers
 # is barred, as on the small pclk tree, only the port registers' own leaves
-# are.
+# are. Where every ungated leaf of a clock is barred, the register joins the
+# nearest of them all, and the port-register skew must be checked again.
 set ungated [dict create]
 set ungated_near_ports [dict create]
+set ungated_barred [dict create]
 dict for {name inst} $flops {
   if {[string match *_sync.* $name]} {
     continue
@@ -352,11 +354,19 @@ dict for {name inst} $flops {
     dict lappend ungated $root $inst
   } elseif {[leaf_allowed [$leaf getName] 0]} {
     dict lappend ungated_near_ports $root $inst
+  } else {
+    dict lappend ungated_barred $root $inst
   }
 }
 dict for {root insts} $ungated_near_ports {
   if {![dict exists $ungated $root]} {
-    puts "overrun-eco: $root has no leaf away from its port registers' parents"
+    puts "functional-eco: $root has no leaf away from its port registers' parents"
+    dict set ungated $root $insts
+  }
+}
+dict for {root insts} $ungated_barred {
+  if {![dict exists $ungated $root]} {
+    puts "functional-eco: every ungated leaf of $root is barred, so its new registers join the nearest"
     dict set ungated $root $insts
   }
 }
@@ -380,9 +390,12 @@ foreach register $eco_registers {
     }
     if {$neighbour eq ""} {
       set neighbour [find_inst [lindex $clock 0]]
-      puts "overrun-eco: no sibling of $name lies off the margin branches"
+      puts "functional-eco: no sibling of $name lies off the margin branches"
     }
   } else {
+    if {![dict exists $ungated $clock]} {
+      error "functional-eco: $clock has no ungated register for $name to join"
+    }
     set best {}
     set best_distance 1e18
     foreach candidate [dict get $ungated $clock] {
@@ -397,7 +410,7 @@ foreach register $eco_registers {
   }
   dict set neighbours $name $neighbour
   set leaf [[$neighbour findITerm CLK] getNet]
-  puts "overrun-eco: $name beside [$neighbour getName] on [$leaf getName], latest [format %.1f [dict get $leaf_latest [$leaf getName]]] ps"
+  puts "functional-eco: $name beside [$neighbour getName] on [$leaf getName], latest [format %.1f [dict get $leaf_latest [$leaf getName]]] ps"
 
   # Clock, scan enable and a place beside the neighbour
   [$register findITerm CLK] connect $leaf
@@ -455,7 +468,7 @@ proc centre_new_cells {cells} {
 centre_new_cells $eco_cells
 foreach inst $eco_cells {
   if {![$inst isPlaced]} {
-    error "overrun-eco: [$inst getName] has no placed neighbour"
+    error "functional-eco: [$inst getName] has no placed neighbour"
   }
 }
 global_connect
@@ -479,7 +492,7 @@ proc restore_start_cells {} {
     }
     lassign [dict get $start_cells $name] master x y orient
     if {[list $x $y] ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-      puts "overrun-eco: $name put back to $x $y"
+      puts "functional-eco: $name put back to $x $y"
       $inst setOrient $orient
       $inst setLocation $x $y
     }
@@ -540,7 +553,7 @@ proc route_changes {before moved_cells report} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "overrun-eco: [dict size $touched] nets to route"
+  puts "functional-eco: [dict size $touched] nets to route"
   global_route -end_incremental
   detailed_route -output_drc $report -verbose 1
 
@@ -552,7 +565,7 @@ proc route_changes {before moved_cells report} {
   detailed_route -output_drc $full_report -verbose 1
   set_routing_layers -signal M2-M5
   if {[file exists $full_report] && [file size $full_report] > 0} {
-    error "overrun-eco: routing violations are left, see $full_report"
+    error "functional-eco: routing violations are left, see $full_report"
   }
 }
 
@@ -587,7 +600,7 @@ proc timing_figures {tag} {
     lappend figures setup_$corner [corner_slack $corner max] hold_$corner [corner_slack $corner min]
   }
   lappend figures slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]
-  puts "overrun-eco: $tag [join $figures { }]"
+  puts "functional-eco: $tag [join $figures { }]"
   return $figures
 }
 
@@ -601,7 +614,7 @@ global_route -start_incremental
 legalize_new
 centre_new_cells $eco_cells
 legalize_new
-route_changes $start_pins [concat $eco_cells $eco_registers] [file join $eco_dir overrun_drc.rpt]
+route_changes $start_pins [concat $eco_cells $eco_registers] [file join $eco_dir patch_drc.rpt]
 
 # Repair what the patch broke, on extracted wires
 # Start cells may neither change size nor move, so the repair buffers and
@@ -617,7 +630,7 @@ for {set round 1} {$round <= 2} {incr round} {
   if {!($fix_setup || $fix_hold || $fix_design)} {
     break
   }
-  puts "overrun-eco: repair round $round, setup $fix_setup, hold $fix_hold, slew and load $fix_design"
+  puts "functional-eco: repair round $round, setup $fix_setup, hold $fix_hold, slew and load $fix_design"
   foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} {
       $inst setDoNotTouch 1
@@ -643,7 +656,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   legalize_new
-  route_changes $pins_before [added_cells] [file join $eco_dir overrun_repair_drc.rpt]
+  route_changes $pins_before [added_cells] [file join $eco_dir patch_repair_drc.rpt]
   set figures [timing_figures repaired_$round]
 }
 
@@ -677,7 +690,7 @@ foreach record $fillers {
 filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement
-puts "overrun-eco: $restored fillers of the start kept, $dropped gave way to new cells"
+puts "functional-eco: $restored fillers of the start kept, $dropped gave way to new cells"
 
 # Count the changes
 set added 0
@@ -696,12 +709,12 @@ foreach inst [$block getInsts] {
       incr resized
     } elseif {[list $x $y] ne [$inst getLocation]} {
       incr moved
-      puts "overrun-eco: start cell $name moved from $x $y to [$inst getLocation]"
+      puts "functional-eco: start cell $name moved from $x $y to [$inst getLocation]"
     }
   }
 }
-puts "overrun-eco: $added cells added, $resized start cells resized, $moved moved, [llength $eco_removed] removed"
-puts "overrun-eco: final [join $figures { }]"
+puts "functional-eco: $added cells added, $resized start cells resized, $moved moved, [llength $eco_removed] removed"
+puts "functional-eco: final [join $figures { }]"
 latest_clock_pin final
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,15 +1,16 @@
-# Release 1.2 sign-off
-name = "mapd-overrun"
+# Sign-off of a functional ECO on the base layout
+name = "mapd-change"
 include = ["signoff/mapd.limits.toml", "signoff/mapd_power.toml"]
-design = "$copy/design.json"
+design = "$build/change/src/design.json"
 
+# Build folder, which the Makefile gives as -D build=$(BUILD)
 [vars]
-copy = "build/overrun/src"
+build = "build"
 
 [files]
-synth = "build/overrun/synth/mapd.v"
-def = "build/overrun/final/mapd.def"
-gds = "build/overrun/final/mapd.gds"
+synth = "$build/change/synth/mapd.v"
+def = "$build/change/final/mapd.def"
+gds = "$build/change/final/mapd.gds"
 
 [[mode]]
 name = "func"
@@ -93,15 +94,27 @@ scheme = "qualified"
 from = ["u_regs.status_held"]
 reason = "status and counters held stable while their request is up, captured under the synchronized request"
 
-# Power at the workload, the goal of release 1.1
+# Power at the workload
+# The clocks of the register banks are gated since release 1.1, which drew
+# 80.0 mW against 96.2 mW in release 1.0.
 [[goal]]
 figure = "power_mw"
 max = 88
 
-# Targets of the ECO, which the specification derives
+# Port registers against the mean clock arrival
+# The specification holds them to 40 ps at SS, inside the 50 ps limit, so
+# that a later ECO keeps room at the ports ("Clock tree").
+[[goal]]
+figure = "port_skew_ns"
+max = 0.040
+
+# Size of the ECO
+# Every start cell is locked while the patch is placed, so no cell may move.
+# The other bounds are set for each change from the size that its synthesis
+# and patch report give, and they stay at 0 until then.
 [[goal]]
 figure = "cells_added"
-max = 1250
+max = 0
 
 [[goal]]
 figure = "cells_moved"
@@ -109,58 +122,19 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 15
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2500
+max = 0
 
-# Keep at least half of the port-register skew margin of release 1.1 (48.1 ps)
-[[goal]]
-figure = "port_skew_ns"
-max = 0.049
-
-# Frozen layout of release 1.1
-# The registers that the patch adds join existing clock branches as new sinks,
-# and the cells of the old read path of apb_prdata[2] are removed with no load
-# left. Every other start cell keeps its place, and no clock cell changes.
+# Frozen base layout
+# A change lists under except each new register, because it is a new sink of
+# the clock tree, and each cell that it removes, as the frozen check prints
+# them (the patch report of the ECO names both). It also says in reason what
+# it adds and removes.
 [frozen]
-start = "build/final/mapd.def"
+start = "$build/final/mapd.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 is a functional ECO on the final layout of release 1.1; the new registers are new clock sinks and the old apb_prdata[2] read cells are removed"
-except = [
-  "u_ici.overrun$_SDFF_PP0_",
-  "u_ici.tap_epoch[3]$_SDFF_PP0_",
-  "u_ici.tap_epoch[4]$_SDFF_PP0_",
-  "u_lane[0].lane.llr_read_block[1]$_SDFFE_PP0P_",
-  "u_lane[0].lane.overrun$_SDFF_PP0_",
-  "u_lane[0].lane.receive_transfers[6]$_SDFFE_PP1P_",
-  "u_lane[1].lane.llr_read_block[1]$_SDFFE_PP0P_",
-  "u_lane[1].lane.overrun$_SDFF_PP0_",
-  "u_lane[1].lane.receive_transfers[6]$_SDFFE_PP1P_",
-  "u_lane[2].lane.llr_read_block[1]$_SDFFE_PP0P_",
-  "u_lane[2].lane.overrun$_SDFF_PP0_",
-  "u_lane[2].lane.receive_transfers[6]$_SDFFE_PP1P_",
-  "u_lane[3].lane.llr_read_block[1]$_SDFFE_PP0P_",
-  "u_lane[3].lane.overrun$_SDFF_PP0_",
-  "u_lane[3].lane.receive_transfers[6]$_SDFFE_PP1P_",
-  "u_lms.overrun$_SDFF_PP0_",
-  "u_regs.overrun$_SDFFE_PP0P_",
-  "u_regs.status_held[129]$_DFFE_PP_",
-  "u_regs.status_overrun$_SDFFE_PP0P_",
-  "u_regs._3054_",
-  "u_regs._3053_",
-  "u_regs._2568_",
-  "u_regs._2567_",
-  "u_regs._2564_",
-  "u_regs._2563_",
-  "u_regs._2561_",
-  "u_regs._2562_",
-  "u_regs._2560_",
-  "u_regs._2559_",
-  "u_regs._2557_",
-  "u_regs._2558_",
-  "u_regs._3052_",
-  "u_regs._2890_",
-  "u_regs._2565_",
-]
+reason = "a functional ECO on the final base layout: new registers join the clock tree as new sinks and cells left without a load are removed"
+except = []
