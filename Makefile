@@ -251,6 +251,19 @@ signoff: gds signoff/mapd_power.toml
 	  echo "signoff: command exit $$command, hand-off exit $$views, own checks exit $$own"; \
 	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ]
 
+# Hold buffers of the final layout by class, at FF with the hand-off parasitics
+HOLD_DEF  ?= $(FINAL_DIR)/mapd.def
+HOLD_SPEF ?= $(BUILD)/handoff/mapd_ff.spef
+HOLD_WORK ?= $(BUILD)/hold
+.PHONY: hold-classes compare-lef
+hold-classes:
+	python3 scripts/hold_classes.py --def $(HOLD_DEF) --spef $(HOLD_SPEF) --work $(HOLD_WORK) --table $(HOLD_WORK)/table.rst
+
+# Pins and outline of the hand-off abstract against those of an earlier release
+compare-lef:
+	@test -n "$(LEF_REFERENCE)" || (echo "compare-lef: name the earlier abstract as LEF_REFERENCE=FILE"; exit 1)
+	python3 scripts/lef_compare.py --reference $(LEF_REFERENCE) --lef $(BUILD)/handoff/mapd.lef
+
 # Share of cycles in which each clock gate is open at the workload
 enable-activity: $(NETLIST)
 	python3 scripts/enable_activity.py --netlist $(NETLIST) --work $(BUILD)/activity \

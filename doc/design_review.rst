@@ -325,3 +325,99 @@ It recomputed the epoch leads as 0 to 5 at the lanes and 0 to 6 at the
 canceller, inside the 0 to 7 that the five-bit compares allow, found no store
 that a faster spine can corrupt without one of the terms, and found the scan
 insertion points off every chain head and tail.
+
+Respin review
+-------------
+
+The plan of release 1.3 (specification, "Clock tree", "Hold repair", "Test
+mode" and "Spare cells") was read against the requirements of the respin,
+working concrete cases through it with the kit's Liberty views and small
+timing runs: hops across gated branches at FF in both modes, the chain order
+against the tree, the port registers against the port-skew target, a spare
+flip-flop in the tree and the chains, a spare gate against equivalence and
+the electrical checks, and the insertion budget at SS. The first trial
+layouts (21a to 21j in the run table) were made before the plan was written,
+and the review read the plan with run 21 at hand. Runs are named as in the
+run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Nothing in the plan lowered the registers' insertion delay. With the
+       memories clocked ahead of their registers, the latest sink becomes a
+       free register at about 394 ps at SS, as in release 1.1, over the
+       380 ps budget. Run 21 measured 388.9 ps.
+     - serious
+     - The tree is built of LVT buffers from ``BUFx4`` up with a
+       ``BUFx24`` root (318.6 ps in trial 21m), and the specification
+       derives the budget and records the RVT figures.
+     - ``make clock-tree`` at SS, runs 21 (fail) and 22
+   * - P2
+     - The plan gave no prediction for the hold buffers that stay. A hop
+       from one leaf to the next keeps 4 to 6 ps above the 20 ps margin at
+       perfect balance, so each such hop with a later capture gets a buffer,
+       and the count could lie anywhere from about 3,000 to 9,000.
+     - moderate
+     - The classes are measured on every trial (``scripts/hold_classes.py``)
+       and the count is a failing target of ``make check-targets``. The
+       chains keep their members, because the measured count met the target
+       without regrouping them by whole leaves.
+     - ``make check-targets`` (hold buffers), trials 21b to 21n, runs 21
+       and 22
+   * - P3
+     - The memory clock lead of 30 ps at SS left out the variation on the
+       unshared branches (about 4 ps at FF), the tree's steps of 54 to 70 ps
+       between levels, the loss of setup on the memory gates' enables, and
+       the slew of ``ICGx8DC`` at SS into a memory pin (49.7 to 53.1 ps, not
+       45 ps).
+     - moderate
+     - The gate takes its clock at a pin of a free net, not at a level of
+       its own branch, and the pick is measured and repeated up to four
+       times, so the memory lands within a few ps of the aim. Gate enables
+       are timed by sign-off's gating checks, and the slew by its clock-pin
+       check and the 60 ps limit, and the specification gives the slew of
+       50 to 53 ps.
+     - Sign-off ``slack`` (gating checks) and ``clocks``, ``make
+       clock-tree`` (macro against its registers), run 22
+   * - P4
+     - The respin's power target of at most 80.1 mW stood nowhere in the
+       plan, and 1.2 itself read 80.103 mW. The spare flip-flops add about
+       0.2 mW.
+     - moderate
+     - A second power goal of 80.1 mW in ``signoff/mapd.toml`` beside the
+       88 mW budget, and the power by part in the run record.
+     - Sign-off ``power`` and ``goals``, runs 21 and 22
+   * - P5
+     - Grid points moved toward the core's centre off the alpha memories
+       left the rows above the memories at the core's corners 43 um from the
+       nearest group, while the plan promised about 25 um.
+     - moderate
+     - A point moves the shortest way clear of a macro, and the bound is
+       25 um, measured on every cell of the final layout (21.2 um in trial
+       21j).
+     - ``make check-targets`` (spare groups), runs 21 and 22
+   * - P6
+     - The plan's rule for the chain ends chose by clock arrival alone and
+       did not keep a synchronizer's first stage off a chain end.
+     - minor
+     - The specification states the rule that the restitch already applies.
+     - Sign-off ``crossings``, runs 21 and 22
+
+Hops within one leaf were recomputed with 24 to 26 ps of hold slack at FF in
+both modes without buffers, since the scan inputs are timed in ``func`` with
+the same clocks. The functional hops across gated branches are not touched by
+the chain order. Chain lengths change only by the spare flip-flops. The spare
+flip-flop carries no do-not-touch mark, so the tree builder clocks it, its
+data input is constant, and equivalence holds with ``scan_en`` held at 0. The
+spare gates' tie nets carry 26 pins each, on which neither the Liberty views
+nor the constraints set a limit, and their open outputs have no net for LVS
+or the structure checks to flag. The memory read paths (196 ps of
+clock-to-output at the least) and write paths keep their margins, and the
+macro-against-registers budgets hold.

@@ -619,8 +619,8 @@ that step the skew at FF reached 72.0 ps, over its 70 ps budget (trial 21l).
 
 The clock pins of the memories are taken off before the tree is built and
 hung on the register tree afterwards. Their clock gates are raised to
-``ICGx8DC``, so that a 25 fF macro clock pin sees a sharp edge (45 ps at SS,
-against 73 ps for ``ICGx4``). Each gate then takes its clock from the free
+``ICGx8DC``, so that a macro clock pin of 25 to 27 fF sees a slew of 50 to
+53 ps at SS, inside the 60 ps limit (``ICGx4`` gives 73 ps). Each gate then takes its clock from the free
 part of the tree (only buffers up to the port) at the pin, within 40 um of
 the gate, whose arrival brings the memory clock nearest to 30 ps ahead of the
 mean clock arrival at the registers that write the memory, at SS

@@ -16,9 +16,9 @@ foreach item $::mapd_macro_clocks {
 puts "cts: [llength $::mapd_macro_clocks] memory clock pins reconnected"
 
 # Strengthen the gates that drive the memory clocks
-# A memory clock pin loads its gate with 25 fF, on which an ICGx1 takes
-# 180 ps at SS and breaks the slew limit, and ICGx4 73 ps. ICGx8DC takes
-# 45 ps.
+# A memory clock pin loads its gate with 25 to 27 fF, on which an ICGx1
+# gives a slew of 180 ps at SS, over the limit, ICGx4 73 ps and ICGx8DC 50 to
+# 53 ps.
 set db [ord::get_db]
 set macro_gates {}
 foreach item $::mapd_macro_clocks {

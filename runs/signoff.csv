@@ -1,19 +1,19 @@
 name,figure,value
-mapd,bench_cycles,5350
+mapd,bench_cycles,5365
 mapd,bench_llrs_per_cycle,3.5
-mapd,cell_area_um2,15330.7
+mapd,cell_area_um2,14510.2
 mapd,core_area_um2,51788.2
 mapd,die_area_um2,53897
-mapd,excepted_endpoints,1620
+mapd,excepted_endpoints,1624
 mapd,exceptions,14
-mapd,hold_slack_ns,0.009517
+mapd,hold_slack_ns,0.010275
 mapd,max_delays_ns,1
 mapd,period_ns,1
-mapd,power_mw,79.9958
-mapd,setup_slack_ns,0.029319
-mapd,synth_cells,73110
-mapd,timed_endpoints,96186
-mapd,wire_length_um,652753
+mapd,power_mw,79.5248
+mapd,setup_slack_ns,0.038594
+mapd,synth_cells,73802
+mapd,timed_endpoints,96496
+mapd,wire_length_um,650275
 mapd-overrun,bench_cycles,5365
 mapd-overrun,bench_llrs_per_cycle,3.5
 mapd-overrun,cell_area_um2,15429

@@ -95,6 +95,12 @@ reason = "status and counters held stable while their request is up, captured un
 figure = "power_mw"
 max = 88
 
+# Release 1.3 takes out most hold buffers and must not draw more than
+# release 1.2 (80.1 mW) with its spare cells.
+[[goal]]
+figure = "power_mw"
+max = 80.1
+
 # Port registers against the mean clock arrival
 # The specification holds them to 40 ps at SS, inside the 50 ps limit, so
 # that a later ECO keeps room at the ports ("Clock tree").
