@@ -239,7 +239,7 @@ fault. The recomputed power prediction was 77.0 to 77.8 mW.
 Overrun ECO review
 ------------------
 
-The plan of release 1.2 (specification, "Overrun flag (release 1.2)", and
+The plan of release 1.2 (specification, "Overrun detection" and "Release 1.2 overrun ECO", and
 the interface specification, "Spine overrun") was read against the change
 request with the RTL patch and the ECO scripts, working concrete cases
 through them, and with sign-off's ``clocks`` check on the first ECO layout and

@@ -705,6 +705,8 @@ Run    Commit     Flow's last timing          Setup at SS (ps)  Hold (ps)
 10d    0c0258b    ECO, extracted wires        +33.3 / +43.1     not timed
 13k    bc85b18    ECO, extracted wires        +10.7 / +13.0     +12.0 / +10.0
 13l    997dad3    ECO, extracted wires        +20.8 / +29.3     +11.9 / +9.5
+21     scratch    ECO, extracted wires        +9.3 / +22.3      +12.5 / +10.5
+22     49be18c    ECO, extracted wires        +28.0 / +38.6     +11.4 / +10.3
 =====  =========  ==========================  ================  ================
 
 Run 7 has the layout of run 9. Runs 10a to 10d change only the M8 strap width,
@@ -715,10 +717,10 @@ flow read setup 43 ps
 better than sign-off, so the last repair runs in the ECO on the routed layout
 with extracted wires. There the flow reads setup 6.5 to 10.7 ps worse than
 sign-off (9.7 to 18.1 ps in runs 10a to 10d, 2.3 to 8.5 ps in runs 13k and
-13l), which is on the safe side, so
+13l, 10.6 to 13.0 ps in runs 21 and 22), which is on the safe side, so
 the flow keeps no setup margin (``SETUP_SLACK_MARGIN = 0``, and
 ``-setup_margin 0`` in the ECO). Its hold read
-up to 2.4 ps better than sign-off (runs 6, 13k and 13l), so the ECO repairs
+up to 2.4 ps better than sign-off (runs 6, 13k, 13l, 21 and 22), so the ECO repairs
 hold to 10 ps (``MAPD_ECO_HOLD_MARGIN``), over four times that difference. Placement and the
 tree repair hold to 20 ps (``HOLD_SLACK_MARGIN``). Routing still takes up to
 27 ps of that (run 9 read -7.4 ps at the fast corner after routing), and the
@@ -751,11 +753,14 @@ Class, release 1.2 at FF             Buffers  Fails without them   Median skew  
                                               (slack < 0)          (ps)             delay (ps)
 ===================================  =======  ===================  ===============  ===============
 Scan hop between chain neighbours    10,493   1,724                32.0             39.2
-Register into a memory input         5,297    4,731                44.8             65.4
-Register into register               459      62                   35 to 47         49 to 62
-Ports and scan inputs                266      188                  n/a              n/a
-Met at FF without them               (392)    none                 n/a              n/a
+Register into a memory input         5,297    4,731                44.8             65.6
+Register into register               501      62                   34.8 to 43.4     53.0 to 55.7
+Ports and scan inputs                166      116                  n/a              n/a
 ===================================  =======  ===================  ===============  ===============
+
+Every other buffer stands on a path that meets hold at 0 ps without it but
+not with the 20 ps margin, except 393 on paths that meet 20 ps at FF as well,
+which serve hold at SS or the routed layout's own repair.
 
 Two causes stand behind 97% of them.
 
@@ -794,6 +799,15 @@ sign-off's, and routing takes up to 27 ps from placement's estimate. The
 target is at most 8,000 hold buffers in the final netlist, counted by
 ``make check-targets`` from the repair's instance names (``hold*``), with hold
 met at SS and FF in both modes.
+
+Release 1.3 ends with 2,854 hold buffers (run 22): 673 on scan hops, all but
+49 of them for the margin on hops from one leaf to the next, 1,247 on memory
+inputs, 789 between registers and 145 at the ports. The memories still come
+14.8 ps after their write registers at FF on the median, because the aim is
+judged at SS on late arrivals, and the variation on the branches that the
+memory and its registers do not share comes on top. Most of their buffers
+serve the margin. The run record "Release 1.3" gives the trials behind each
+change.
 
 Power grid and IR drop
 ----------------------

@@ -2,7 +2,7 @@ Overrun ECO
 ===========
 
 Release 1.2 adds the ``OVERRUN`` flag to the final layout of release 1.1 by a
-functional ECO (specification, "Overrun flag (release 1.2)"). Runs 16a to 16m
+functional ECO (specification, "Release 1.2 overrun ECO"). Runs 16a to 16m
 built the ECO on the 1.1 database of commit 977dc57, whose final DEF and GDS
 have the MD5 sums of release run 15 (778e18ef and bac7656b), and judged each
 step on the ECO's own timing (the router's extraction, both corners loaded) or on
@@ -108,9 +108,9 @@ Run    Change                                                       Latest pin m
 =====  ===========================================================  ==================
 16e    neighbour rules                                              +2.8 ps
 16f    double spacing for the patch's nets                          +5.4 ps
-16g    epoch check of table fetches in the estimator, not the      +2.2 ps
+16g    epoch check of table fetches in the estimator, not the       +2.2 ps
        lanes, so no net runs from the estimator to a lane
-16h    16g, and global routing capacity halved on the guides of    +1.7 ps
+16h    16g, and global routing capacity halved on the guides of     +1.7 ps
        the latest pins' clock nets
 16i    16h, and the patch routed on M2 to M5                        +0.3 ps
 16j    16g, and the patch routed on M2 to M5                        +0.2 ps

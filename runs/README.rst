@@ -65,6 +65,24 @@ Run    Record                          Commit     Stage reached    WNS (ps)  TNS
                                                   sign-off
 20     ``12_release_1_2.rst``          17fa9ba    GDS, sign-off    +29.3     0         +9.5     0         0      53,897
                                                   of 1.1
+21a    ``13_release_1_3.rst``          scratch    GDS, flow only   +12.2     0         +13.4    0         n/a    53,897
+21b    ``13_release_1_3.rst``          scratch    GDS, flow only   +11.4     0         +13.2    0         n/a    53,897
+21c    ``13_release_1_3.rst``          scratch    GDS, flow only   +11.5     0         +12.1    0         n/a    53,897
+21d    ``13_release_1_3.rst``          scratch    GDS, flow only   +11.5     0         +12.1    0         n/a    53,897
+21e    ``13_release_1_3.rst``          scratch    GDS, flow only   +16.0     0         +9.9     0         n/a    53,897
+21f    ``13_release_1_3.rst``          scratch    GDS, flow only   +15.1     0         +11.3    0         n/a    53,897
+21g    ``13_release_1_3.rst``          scratch    GDS, flow only   +21.2     0         +11.3    0         n/a    53,897
+21h    ``13_release_1_3.rst``          scratch    GDS, flow only   +18.3     0         +11.3    0         n/a    53,897
+21i    ``13_release_1_3.rst``          scratch    GDS, flow only   +34.0     0         +11.8    0         n/a    53,897
+21j    ``13_release_1_3.rst``          scratch    GDS, flow only   +9.3      0         +12.5    0         n/a    53,897
+21k    ``13_release_1_3.rst``          scratch    GDS, flow only   +15.3     0         +10.8    0         n/a    53,897
+21l    ``13_release_1_3.rst``          scratch    GDS, flow only   +29.0     0         +10.6    0         n/a    53,897
+21m    ``13_release_1_3.rst``          scratch    GDS, flow only   +28.0     0         +11.4    0         n/a    53,897
+21n    ``13_release_1_3.rst``          scratch    GDS, flow only   +7.1      0         0.0      0         n/a    53,897
+21     ``13_release_1_3.rst``          scratch    GDS, sign-off    +22.3     0         +10.5    0         0      53,897
+22     ``13_release_1_3.rst``          49be18c    GDS, sign-off    +38.6     0         +10.3    0         0      53,897
+23     ``13_release_1_3.rst``          bb3f1e3    GDS, release     +38.6     0         +10.3    0         0      53,897
+                                                  sign-off
 =====  ==============================  =========  ===============  ========  ========  =======  ========  =====  ==========
 
 Run 2's slack is the synthesis tool's own path report with ideal clocks and no
@@ -91,7 +109,8 @@ one's change. Run 13k has the flow inputs of bc85b18 (but for comments) and
 run 13l those of 997dad3. Run 13b also ran sign-off's power check alone, and
 runs 13k and 13l its ``slack`` check alone, whose figures stand in their
 rows. Run 14 is the whole sign-off run of release 1.1 whose figures
-``runs/signoff.csv`` holds, and run 15 its release run from a clean clone.
+``runs/signoff.csv`` held under ``mapd`` until run 22, and run 15 its release
+run from a clean clone.
 
 Runs 16a to 16m are the trial layouts of the overrun ECO on the 1.1 database,
 on scratch copies of the flow variant, with the flow's inputs of release 1.1.
@@ -104,3 +123,11 @@ were replaced by those of run 18, the whole sign-off run of release 1.2 whose
 figures ``runs/signoff.csv`` holds under ``mapd-overrun``, and run 19 its
 release run from a clean clone. Run 20 signs off the base configuration of
 release 1.1 on its layout again.
+
+Runs 21a to 21n are the trial layouts of release 1.3, each run to GDS on a
+scratch build folder from the folded sources, and judged on the flow's last
+figures after the routed layout's repair. The record gives each one's change,
+hold buffer count and insertion delay. Run 21 is the whole sign-off run of
+trial 21j's layout, which failed the own clock tree check, and run 22 the
+whole sign-off run of release 1.3 whose figures ``runs/signoff.csv`` holds
+under ``mapd``, and run 23 its release run from a clean clone.
