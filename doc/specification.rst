@@ -624,7 +624,9 @@ hung on the register tree afterwards. Their clock gates are raised to
 part of the tree (only buffers up to the port) at the pin, within 40 um of
 the gate, whose arrival brings the memory clock nearest to 30 ps ahead of the
 mean clock arrival at the registers that write the memory, at SS
-(``MAPD_MACRO_CLOCK_LEAD``, derived in "Hold repair"). A clock buffer that the
+(``MAPD_MACRO_CLOCK_LEAD``, derived in "Hold repair"). The gate's own delay
+to the memory pin is added to each pin's arrival, and the pick is measured
+and made again with the error taken off the aim, up to four times. A clock buffer that the
 move leaves without a load is removed. A clock buffer that legalization moves
 out of every region is brought back to the centre of its loads and joins the
 region there. The figures of the last run stand in the run records.
@@ -670,7 +672,7 @@ that adds or moves a port register, as the chain ends of release 1.2 did
 (48.5 ps there). The chain ends are the port registers that the layout
 chooses, so each chain takes its two ends from flip-flops whose clock arrives
 nearest the mean (see "Test mode"). The other port registers sit by their
-pins on the south edge, where the tree's leaves come out near the mean.
+pins, and run 22 has every port register within 16.9 ps of the mean.
 
 The skew is limited by what hold repair can add. The ECO repairs hold to a
 10 ps margin with ``BUFx2`` buffers, 12 ps each at FF and 26.5 ps at SS, and
@@ -788,8 +790,10 @@ Memory inputs.
     that clocks the memory nearest to 30 ps (``MAPD_MACRO_CLOCK_LEAD``) ahead
     of the mean arrival at the registers that write it, judged at SS in the
     tree step. At FF, where the tree's delays are about 0.6 of those at SS,
-    that is 18 ps ahead, so a median input keeps 65 - 50 - 8 + 18 = 25 ps,
-    above the 20 ps margin. The memory's read data leave 30 ps earlier, which
+    that was taken as 18 ps ahead, which would leave a median input
+    65 - 50 - 8 + 18 = 25 ps, above the 20 ps margin. The variation on the
+    branches that the memory and its registers do not share was left out of
+    that estimate, and run 22 falls short of it (below). The memory's read data leave 30 ps earlier, which
     the read paths gain in setup, and the write paths lose 30 ps of setup,
     from registers that drive the memory pins directly.
 
