@@ -40,8 +40,11 @@ margin: the chains were stitched before the tree existed, so a hop mostly
 joined two leaves, often a gated and a free one. Memory inputs take 32%,
 because each memory was clocked 45 ps after its write registers at the
 median while it needs 50 ps of hold. The specification ("Hold repair") gives
-the fixes. The script was seen to fail when the timer could not read its
-inputs (a wrong parasitics path) and when the layout held no hold buffer.
+the fixes. The script was seen to fail on a missing parasitics file and on
+a placed layout, which holds no hold buffer. The two new targets of ``make
+check-targets`` were seen to fail with their limits set below run 22's
+figures (2,000 hold buffers, 15 um to a spare group), and the spare target
+failed on trial 21i's layout, whose farthest cell lay 41.1 um from a group.
 
 Trials
 ------
