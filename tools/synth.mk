@@ -52,3 +52,9 @@ $(SYNTH_DIR)/mapd.v: $(STAMPS)/synth.hash
 
 .PHONY: FORCE
 FORCE:
+
+# Mapping of a metal-only patch onto the spare cells' types
+# Every other cell is left out by the list that the patch script writes, and
+# the patch is built for area, since each gate takes one spare.
+metal_map = gatesyn --top metal_patch $(addprefix --lib ,$(call asap7_slow,RVT)) \
+  $$(sed 's/^/--dont-use /' $(2)) --goal area --threads 1 -o $(3) $(1)
