@@ -156,7 +156,7 @@ CHANGE_FINAL   := $(CHANGE_DIR)/final
 CHANGE_LEFS    := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
                   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
 CHANGE_BENCH    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-CHANGE_COPY_INPUTS  = design.json $(RTL_FILES) $(CHANGE_BENCH) $(CHANGE_PATCHES) scripts/eco_copy.py
+CHANGE_COPY_INPUTS  = design.json $(RTL_FILES) $(wildcard tb/* model/* tests/cases/*) $(CHANGE_PATCHES) scripts/eco_copy.py
 CHANGE_PATCH_INPUTS = $(CHANGE_SYNTH) $(FINAL_DIR)/mapd.v scripts/eco_patch.py $(CHANGE_EDIT)/settings.txt
 CHANGE_EDIT_INPUTS  = $(CHANGE_EDIT)/patch.tcl $(FINAL_DIR)/mapd.def flow/functional_eco.tcl flow/release_scan_enable.tcl
 CHANGE_FINAL_INPUTS = $(GDS_INPUTS) scripts/eco_chains.py $(CTS_DIR)/chains.txt
@@ -237,6 +237,114 @@ change-signoff: change signoff/mapd_power.toml
 	  $(MAKE) --no-print-directory own-checks $(CHANGE_OWN); own=$$?; \
 	  echo "change-signoff: command exit $$command, hand-off exit $$views, own checks exit $$own"; \
 	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ]
+
+# Metal-only ECO
+# The change of a patched copy is built from the spare cells of the base
+# layout. Synthesis maps the changed logic onto the spares' types, each gate
+# takes the nearest free spare, and the touched nets are routed on the lower
+# metal while every other wire stays as it is. No cell is added or moved.
+.PHONY: metal metal-function metal-signoff
+METAL_CONFIG   ?= signoff/mapd_metal.toml
+METAL_NAME      = $(shell sed -n 's/^name *= *"\(.*\)"/\1/p' $(METAL_CONFIG))
+METAL_PREFIX   ?= eco_metal
+METAL_REACH    ?= 60
+METAL_LAYERS   ?= M2-M5
+METAL_KEPT     ?= V5 M6 V6 M7 V7 M8 V8 M9
+METAL_DIR      := $(CHANGE_DIR)/metal
+METAL_RESULTS  := $(FLOW_DIR)/results/asap7/mapd/metal
+METAL_FINAL    := $(CHANGE_DIR)/metal_final
+METAL_LEFS      = $(CHANGE_LEFS)
+METAL_CONE_INPUTS  = $(CHANGE_SYNTH) $(FINAL_DIR)/mapd.v $(FINAL_DIR)/mapd.def $(PLACE_DIR)/spares.txt \
+                     scripts/metal_patch.py scripts/eco_patch.py $(METAL_DIR)/settings.txt
+METAL_MAP_INPUTS   = $(METAL_DIR)/patch_logic.v $(METAL_DIR)/dont_use.txt $(wildcard tools/synth.mk)
+METAL_BIND_INPUTS  = $(METAL_DIR)/mapped.v $(METAL_DIR)/cuts.txt $(FINAL_DIR)/mapd.def $(PLACE_DIR)/spares.txt \
+                     scripts/metal_patch.py $(METAL_DIR)/settings.txt
+METAL_EDIT_INPUTS  = $(METAL_DIR)/edits.txt $(METAL_DIR)/touched.txt $(FINAL_DIR)/mapd.def flow/metal_eco.tcl \
+                     flow/metal_load.tcl scripts/def_splice.py $(METAL_DIR)/settings.txt
+METAL_FINAL_INPUTS = $(GDS_INPUTS) $(CTS_DIR)/chains.txt
+
+ifneq ($(filter metal metal-function metal-signoff,$(MAKECMDGOALS)),)
+ifeq ($(strip $(CHANGE_PATCHES)),)
+$(error metal: no patches given, name them as CHANGE_PATCHES="eco/NAME_rtl.patch eco/NAME_tb.patch")
+endif
+endif
+
+$(METAL_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "prefix=$(METAL_PREFIX) reach=$(METAL_REACH) layers=$(METAL_LAYERS) kept=$(METAL_KEPT)" | cmp -s - $@ || \
+	  echo "prefix=$(METAL_PREFIX) reach=$(METAL_REACH) layers=$(METAL_LAYERS) kept=$(METAL_KEPT)" > $@
+
+# Changed pins, the nets of the base that feed their new function, and that function
+$(STAMPS)/metal_cone.hash: | change-synth $(FINAL_DIR)/mapd.gds $(METAL_DIR)/settings.txt
+$(METAL_DIR)/patch_logic.v $(METAL_DIR)/cuts.txt $(METAL_DIR)/dont_use.txt &: $(STAMPS)/metal_cone.hash
+	python3 scripts/metal_patch.py cone --base $(FINAL_DIR)/mapd.v --new $(CHANGE_SYNTH) --def $(FINAL_DIR)/mapd.def \
+	  $(addprefix --lef ,$(METAL_LEFS)) $(addprefix --liberty ,$(SYNTH_LIBS)) --spares $(PLACE_DIR)/spares.txt \
+	  --hold scan_en=0 --ignore-port 'scan_out*' $(addprefix --held-layer ,$(METAL_KEPT)) \
+	  --logic $(METAL_DIR)/patch_logic.v --cuts $(METAL_DIR)/cuts.txt --dont-use $(METAL_DIR)/dont_use.txt
+
+# Gates of the spares' types
+$(STAMPS)/metal_map.hash: | $(METAL_DIR)/patch_logic.v
+$(METAL_DIR)/mapped.v: $(STAMPS)/metal_map.hash
+	$(call metal_map,$(METAL_DIR)/patch_logic.v,$(METAL_DIR)/dont_use.txt,$@) > $(METAL_DIR)/map.log 2>&1 || \
+	  { tail -20 $(METAL_DIR)/map.log; exit 1; }
+
+# Each gate on the nearest free spare of its type
+$(STAMPS)/metal_bind.hash: | $(METAL_DIR)/mapped.v
+$(METAL_DIR)/edits.txt $(METAL_DIR)/touched.txt $(METAL_DIR)/patch_report.txt &: $(STAMPS)/metal_bind.hash
+	python3 scripts/metal_patch.py bind --base $(FINAL_DIR)/mapd.v --def $(FINAL_DIR)/mapd.def \
+	  $(addprefix --lef ,$(METAL_LEFS)) --spares $(PLACE_DIR)/spares.txt --cuts $(METAL_DIR)/cuts.txt \
+	  --mapped $(METAL_DIR)/mapped.v --reach $(METAL_REACH) --prefix $(METAL_PREFIX) $(addprefix --held-layer ,$(METAL_KEPT)) \
+	  --edits $(METAL_DIR)/edits.txt --touched $(METAL_DIR)/touched.txt --report $(METAL_DIR)/patch_report.txt
+	@cat $(METAL_DIR)/patch_report.txt
+
+# Joined and routed on the base layout, then spliced into its DEF
+$(STAMPS)/metal_edit.hash: | $(METAL_DIR)/edits.txt
+$(METAL_RESULTS)/5_route.odb: $(STAMPS)/metal_edit.hash
+	rm -rf $(METAL_RESULTS) $(FLOW_DIR)/logs/asap7/mapd/metal $(FLOW_DIR)/reports/asap7/mapd/metal
+	mkdir -p $(METAL_RESULTS)
+	$(FLOW) FLOW_VARIANT=metal MAPD_METAL_DIR=$(CURDIR)/$(METAL_DIR) MAPD_METAL_START_DEF=$(CURDIR)/$(FINAL_DIR)/mapd.def \
+	  MAPD_METAL_LAYERS=$(METAL_LAYERS) RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=5_5_metal run
+	grep -q "^metal-eco: every cell of the start stands unchanged" $(FLOW_DIR)/logs/asap7/mapd/metal/5_5_metal.log
+	python3 scripts/def_splice.py --into $(METAL_DIR)/patched.def --source $(METAL_DIR)/routed.def \
+	  --frame $(FINAL_DIR)/mapd.def --nets $(METAL_DIR)/touched.txt --output $(METAL_DIR)/changed.def
+	$(FLOW) FLOW_VARIANT=metal MAPD_METAL_DEF=$(CURDIR)/$(METAL_DIR)/changed.def \
+	  RUN_SCRIPT=$(CURDIR)/flow/metal_load.tcl RUN_LOG_NAME_STEM=5_6_metal_load run
+	cp $(FLOW_RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
+
+# Final report, layout and scan chains of the changed layout
+metal: $(METAL_FINAL)/mapd.gds
+$(METAL_FINAL)/mapd.gds: $(METAL_RESULTS)/5_route.odb $(STAMPS)/metal_final.hash
+	rm -rf $(METAL_FINAL) $(METAL_RESULTS)/6_*
+	$(FLOW) FLOW_VARIANT=metal do-finish do-gds
+	mkdir -p $(METAL_FINAL)
+	cp $(METAL_RESULTS)/6_final.def $(METAL_FINAL)/mapd.def
+	cp $(METAL_RESULTS)/6_final.v $(METAL_FINAL)/mapd.v
+	cp $(CTS_DIR)/chains.txt $(METAL_FINAL)/chains.txt
+	python3 scripts/gds_write.py $(METAL_RESULTS)/6_final.gds $@
+
+# Lock, design, bench, mutants and coverage of the patched copy
+METAL_SIGNOFF = signoff run $(METAL_CONFIG) -D build=$(BUILD)
+metal-function: change-copy
+	$(METAL_SIGNOFF) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CHANGE_DIR)/signoff_function
+
+# Sign-off of the changed layout, with its hand-off views, the own checks and
+# the abstract against the base layout's
+METAL_VIEWS = HANDOFF_DIR=$(METAL_DIR)/handoff HANDOFF_FINAL_DIR=$(METAL_FINAL) \
+  HANDOFF_DB=$(METAL_RESULTS)/6_final.odb SIGNOFF_DIR=$(BUILD)/signoff/$(METAL_NAME)
+METAL_OWN = SCAN_NETLIST=$(METAL_FINAL)/mapd.v SCAN_CHAINS=$(METAL_FINAL)/chains.txt \
+  SCAN_WORK=$(METAL_DIR)/own/scan_shift RESET_XCHECK_RTL_DIR=$(CHANGE_SRC)/rtl \
+  TARGETS_FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb TARGETS_NETLIST=$(METAL_FINAL)/mapd.v \
+  TARGETS_DEF=$(METAL_FINAL)/mapd.def CLOCK_DEF=$(METAL_FINAL)/mapd.def \
+  CLOCK_SPEF_SS=$(METAL_DIR)/handoff/mapd_ss.spef CLOCK_SPEF_FF=$(METAL_DIR)/handoff/mapd_ff.spef \
+  CLOCK_WORK=$(METAL_DIR)/own/clock_tree
+metal-signoff: metal signoff/mapd_power.toml
+	$(METAL_SIGNOFF) -j $(NUM_CORES) --out $(BUILD)/signoff/$(METAL_NAME) $(SIGNOFF_FLAGS); command=$$?; \
+	  $(MAKE) --no-print-directory handoff $(METAL_VIEWS); views=$$?; \
+	  $(MAKE) --no-print-directory own-checks $(METAL_OWN); own=$$?; \
+	  $(MAKE) --no-print-directory $(BUILD)/handoff/mapd.lef && \
+	  python3 scripts/lef_compare.py --reference $(BUILD)/handoff/mapd.lef --lef $(METAL_DIR)/handoff/mapd.lef; lef=$$?; \
+	  echo "metal-signoff: command exit $$command, hand-off exit $$views, own checks exit $$own, abstract exit $$lef"; \
+	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ] && [ $$lef -eq 0 ]
 
 # Sign-off
 # The command's verdict, the hand-off views with their check, and the

@@ -182,7 +182,7 @@ class Routing:
 # Final layout
 def read_def(path, layers, vias, masters):
     result = {"die": None, "dbu": None, "macros": [], "pin_layers": {}, "special_signal_nets": [],
-              "unknown_masters": set(), "spare_groups": [], "cell_places": []}
+              "unknown_masters": set(), "spare_groups": [], "cell_places": [], "spare_cells": {}}
     routing = Routing(layers, dict(vias))
     with open(path) as handle:
         for line in handle:
@@ -220,7 +220,9 @@ def read_def(path, layers, vias, masters):
                             clean = name.replace("\\", "")
                             if clean.startswith("spare_") and master.startswith("TIELO"):
                                 result["spare_groups"].append((clean[:-len("_tie")], place))
-                            elif not master.startswith(PHYSICAL_ONLY) and not clean.startswith("spare_"):
+                            elif clean.startswith("spare_"):
+                                result["spare_cells"][clean] = (master, place)
+                            elif not master.startswith(PHYSICAL_ONLY):
                                 result["cell_places"].append(place)
                         continue
                     status = next((token for token in tokens if token in ("PLACED", "FIXED", "COVER")), None)
@@ -267,6 +269,25 @@ def read_netlist(path):
                 elif name.startswith("spare_"):
                     names["spare"] += 1
     return cells, names
+
+
+# Spare cells that a change has taken: a gate whose output drives a net, or a
+# flip-flop whose D input has left its group's tie net
+def read_spare_use(path):
+    text = open(path).read()
+    used = set()
+    for match in re.finditer(r"^\s*(\w+)\s+\\?(spare_\w+)\s*\((.*?)\);", text, re.S | re.M):
+        master, name, body = match.groups()
+        pins = dict(re.findall(r"\.(\w+)\(\s*\\?([^()\s]*)\s*\)", body))
+        group = re.sub(r"_[a-z]+_\d+$", "", name)
+        if master.startswith("SDF"):
+            if pins.get("D", f"{group}_low") != f"{group}_low":
+                used.add(name)
+        elif master.startswith("TIE"):
+            continue
+        elif "Y" in pins or any(net != f"{group}_low" for net in pins.values()):
+            used.add(name)
+    return used
 
 
 # Floorplan area query
@@ -394,8 +415,10 @@ def main():
     if names is None:
         row(target, limit, "not measured", False)
     else:
-        function = total - names["spare"]
-        say(f"  cells of the function {function}, hold buffers among them {names['hold']}, spare cells {names['spare']}")
+        taken = len(read_spare_use(arguments.netlist))
+        function = total - names["spare"] + taken
+        say(f"  cells of the function {function}, hold buffers among them {names['hold']}, "
+            f"spare cells {names['spare']} ({taken} taken by a change)")
         row(target, limit, f"{names['hold']} of {function} function cells ({100 * names['hold'] / function:.1f} %)",
             names["hold"] <= arguments.hold_buffers)
 
@@ -472,8 +495,22 @@ def main():
     if layout and layout["spare_groups"] and layout["cell_places"]:
         dbu = layout["dbu"]
         groups = [place for _, place in layout["spare_groups"]]
+
+        # Spares that a change has taken count as cells of the function
+        used = read_spare_use(arguments.netlist) if os.path.isfile(arguments.netlist) else set()
+        places = list(layout["cell_places"]) + [place for name, (_, place) in layout["spare_cells"].items() if name in used]
+        kinds = sorted({master for master, _ in layout["spare_cells"].values()})
+        for kind in kinds:
+            cells = [(name, place) for name, (master, place) in layout["spare_cells"].items() if master == kind]
+            free_groups = {re.sub(r"_[a-z]+_\d+$", "", name) for name, _ in cells if name not in used}
+            free_places = [place for name, place in layout["spare_groups"] if name in free_groups]
+            reach = max((min(((x - gx) ** 2 + (y - gy) ** 2) for gx, gy in free_places) ** 0.5 / dbu
+                         for x, y in places), default=float("inf")) if free_places else float("inf")
+            taken = sum(1 for name, _ in cells if name in used)
+            say(f"  {kind:<22} used {taken:>3}, left {len(cells) - taken:>3}, in {len(free_groups)} groups; "
+                f"farthest cell from a group with one left {reach:.1f} um")
         farthest, far_place = 0.0, None
-        for x, y in layout["cell_places"]:
+        for x, y in places:
             nearest = min(((x - gx) ** 2 + (y - gy) ** 2) for gx, gy in groups) ** 0.5 / dbu
             if nearest > farthest:
                 farthest, far_place = nearest, (x / dbu, y / dbu)

@@ -1,0 +1,666 @@
+#!/usr/bin/env python3
+# Metal-only ECO patch from spare cells
+
+import argparse
+import collections
+import fnmatch
+import gzip
+import math
+import os
+import re
+import sys
+
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_patch import Netlist, plain, read_lef_pins  # noqa: E402
+
+WORDS = 128
+CONE_DEPTH = 8
+SIBLING_DEPTH = 3
+MOST_CUTS = 10
+SPARE_GROUP = re.compile(r"^group\s+(\S+)\s+([-\d.]+)\s+([-\d.]+)")
+SPARE_CELL = re.compile(r"^\s+(\S+)\s+(\S+)")
+
+
+# Netlist with the bus pins of macros taken bit by bit
+class BusNetlist(Netlist):
+    def __init__(self, path, directions):
+        super().__init__(path, directions)
+        text = open(path).read()
+        for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", text, re.S | re.M):
+            master, name, body = match.groups()
+            if master not in directions or "{" not in body:
+                continue
+            name = plain(name)
+            for pin, members in re.findall(r"\.(\w+)\(\s*\{(.*?)\}\s*\)", body, re.S):
+                nets = [plain(net) for net in re.findall(r"\\\S+\s|[^\s,]+", members)]
+                for index, net in enumerate(reversed(nets)):
+                    bit = f"{pin}[{index}]"
+                    if net.startswith(("1'b", "'")):
+                        continue
+                    self.cells[name][1][bit] = net
+                    if directions[master].get(bit) == "OUTPUT":
+                        self.driver[net] = (name, bit)
+                    else:
+                        self.loads[net].append((name, bit))
+
+
+# Liberty functions of the cells, and which cells hold state
+def read_liberty(paths):
+    functions = {}
+    stateful = set()
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                words = line.strip()
+                match = re.match(r"cell\s*\(\s*\"?([\w]+)\"?\s*\)", words)
+                if match:
+                    cell, pin = match.group(1), None
+                    functions.setdefault(cell, {})
+                    continue
+                if cell is None:
+                    continue
+                match = re.match(r"pin\s*\(\s*\"?([\w]+)\"?\s*\)", words)
+                if match:
+                    pin = match.group(1)
+                    continue
+                if re.match(r"(ff|latch|statetable|ff_bank|latch_bank)\s*\(", words) or \
+                        words.startswith("clock_gating_integrated_cell"):
+                    stateful.add(cell)
+                    continue
+                match = re.match(r"function\s*:\s*\"(.*)\"\s*;", words)
+                if match and pin:
+                    functions[cell][pin] = match.group(1)
+    return functions, stateful
+
+
+def python_expression(function):
+    text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    text = re.sub(r"\b1\b", "ONES", text)
+    text = re.sub(r"\b0\b", "ZEROS", text)
+    return text
+
+
+class Model:
+    """Bit-parallel simulation of a netlist's combinational logic between its
+    state-holding cells, ports and macros, each of which is a free variable"""
+
+    def __init__(self, netlist, functions, stateful, fixed):
+        self.netlist = netlist
+        self.functions = functions
+        self.stateful = stateful
+        self.fixed = fixed
+        self.compiled = {}
+        self.values = {}
+        self.level = {}
+
+    def boundary(self, name):
+        master = self.netlist.cells[name][0]
+        return master in self.stateful or master not in self.functions or not self.functions[master]
+
+    def output_value(self, name, pin, variables):
+        master = self.netlist.cells[name][0]
+        function = self.functions.get(master, {}).get(pin, "")
+        if master in self.stateful and re.fullmatch(r"\(?\s*!?\s*IQN?\s*\)?", function or ""):
+            value = variables(name)
+            return ~value if ("IQN" in function) != ("!" in function) else value
+        return variables(f"{name}/{pin}")
+
+    def evaluate(self, variables):
+        ones = numpy.full(WORDS, numpy.uint64(0xFFFFFFFFFFFFFFFF))
+        zeros = numpy.zeros(WORDS, dtype=numpy.uint64)
+        values = {}
+        for net, value in self.fixed.items():
+            values[net] = ones if value else zeros
+        order = []
+        pending = collections.Counter()
+        ready = []
+        for name, (master, pins) in self.netlist.cells.items():
+            if self.boundary(name):
+                for pin, net in pins.items():
+                    if self.netlist.directions[master].get(pin) == "OUTPUT" and net not in values:
+                        values[net] = self.output_value(name, pin, variables)
+                continue
+            inputs = [net for pin, net in pins.items() if self.netlist.directions[master].get(pin) != "OUTPUT"]
+            pending[name] = len(inputs)
+            ready.append(name)
+        for net in self.netlist.inputs:
+            if net not in values:
+                values[net] = variables(net)
+        level = {net: 0 for net in values}
+
+        # Evaluate the cells in order of their inputs
+        waiting = collections.defaultdict(list)
+        for name in ready:
+            master, pins = self.netlist.cells[name]
+            missing = [net for pin, net in pins.items()
+                       if self.netlist.directions[master].get(pin) != "OUTPUT" and net not in values]
+            if missing:
+                pending[name] = len(set(missing))
+                for net in set(missing):
+                    waiting[net].append(name)
+            else:
+                order.append(name)
+        position = 0
+        while position < len(order):
+            name = order[position]
+            position += 1
+            master, pins = self.netlist.cells[name]
+            inputs = {pin: values[net] for pin, net in pins.items()
+                      if self.netlist.directions[master].get(pin) != "OUTPUT"}
+            depth = 1 + max([level[net] for pin, net in pins.items()
+                             if self.netlist.directions[master].get(pin) != "OUTPUT"] or [0])
+            for pin, net in pins.items():
+                if self.netlist.directions[master].get(pin) != "OUTPUT":
+                    continue
+                code = self.compiled.setdefault((master, pin), compile(
+                    python_expression(self.functions[master][pin]), f"{master}/{pin}", "eval"))
+                value = eval(code, {"ONES": ones, "ZEROS": zeros}, inputs)
+                values[net] = value
+                level[net] = depth
+                for waiter in waiting.pop(net, []):
+                    pending[waiter] -= 1
+                    if pending[waiter] == 0:
+                        order.append(waiter)
+        if waiting:
+            sys.exit(f"metal-patch: {len(waiting)} nets have no value, such as {sorted(waiting)[:3]} (a loop or an undriven net)")
+        self.values = values
+        self.level = level
+        return values
+
+
+def random_variables(seed):
+    cache = {}
+
+    def variables(name):
+        if name not in cache:
+            generator = numpy.random.default_rng([seed, zlib_hash(name)])
+            cache[name] = generator.integers(0, 2**63, size=WORDS, dtype=numpy.uint64) * numpy.uint64(2) + \
+                generator.integers(0, 2, size=WORDS, dtype=numpy.uint64)
+        return cache[name]
+    return variables
+
+
+def zlib_hash(name):
+    import zlib
+    return zlib.crc32(name.encode())
+
+
+# Pins whose function the patch must keep or change
+def targets(netlist, model):
+    found = {}
+    for name, (master, pins) in netlist.cells.items():
+        if not model.boundary(name):
+            continue
+        for pin, net in pins.items():
+            direction = netlist.directions[master].get(pin)
+            if direction == "OUTPUT" or pin in ("CLK", "SE", "SI") or pin.startswith("clk"):
+                continue
+            found[(name, pin)] = net
+    for net in netlist.outputs:
+        found[("", net)] = net
+    return found
+
+
+def cone(netlist, model, net, depth):
+    seen = {net: 0}
+    frontier = [net]
+    while frontier:
+        following = []
+        for current in frontier:
+            cell, _ = netlist.driver.get(current, ("", ""))
+            if not cell or model.boundary(cell) or seen[current] >= depth:
+                continue
+            master, pins = netlist.cells[cell]
+            for pin, source in pins.items():
+                if netlist.directions[master].get(pin) != "OUTPUT" and source not in seen:
+                    seen[source] = seen[current] + 1
+                    following.append(source)
+        frontier = following
+    return seen
+
+
+def support(netlist, model, net, limit=4000):
+    found = set()
+    seen = {net}
+    frontier = [net]
+    while frontier and len(seen) < limit:
+        current = frontier.pop()
+        cell, _ = netlist.driver.get(current, ("", ""))
+        if not cell:
+            found.add(current)
+            continue
+        if model.boundary(cell):
+            found.add(cell)
+            continue
+        master, pins = netlist.cells[cell]
+        for pin, source in pins.items():
+            if netlist.directions[master].get(pin) != "OUTPUT" and source not in seen:
+                seen.add(source)
+                frontier.append(source)
+    return found
+
+
+def bits(signature):
+    return numpy.unpackbits(signature.view(numpy.uint8), bitorder="little").astype(numpy.int64)
+
+
+def conflicts(keys, target):
+    ones = numpy.bincount(keys, weights=target)
+    total = numpy.bincount(keys)
+    return float(numpy.sum(ones * (total - ones)))
+
+
+# Smallest set of base nets that the new function is a function of
+def rectify(target_bits, candidates, base_bits, first):
+    chosen = []
+    keys = numpy.zeros(len(target_bits), dtype=numpy.int64)
+    order = ([first] if first in candidates else []) + [net for net in candidates if net != first]
+    remaining = conflicts(keys, target_bits)
+    while remaining > 0:
+        if len(chosen) >= MOST_CUTS:
+            return None
+        best = None
+        for net in order:
+            if net in chosen:
+                continue
+            trial = conflicts(keys * 2 + base_bits[net], target_bits)
+            if best is None or trial < best[0]:
+                best = (trial, net)
+            if chosen == [] and net == first and trial < remaining:
+                best = (trial, net)
+                break
+        if best is None or best[0] >= remaining:
+            return None
+        remaining = best[0]
+        chosen.append(best[1])
+        keys = keys * 2 + base_bits[best[1]]
+
+    # Drop the cuts that the others make redundant, latest pick first
+    for net in list(reversed(chosen)):
+        rest = [other for other in chosen if other != net]
+        trial = numpy.zeros(len(target_bits), dtype=numpy.int64)
+        for other in rest:
+            trial = trial * 2 + base_bits[other]
+        if conflicts(trial, target_bits) == 0:
+            chosen = rest
+    keys = numpy.zeros(len(target_bits), dtype=numpy.int64)
+    for net in chosen:
+        keys = keys * 2 + base_bits[net]
+    table = {}
+    for key, value in zip(keys.tolist(), target_bits.tolist()):
+        table[key] = value
+    return chosen, table
+
+
+# Layers that each routed net of a DEF uses, vias by their cut layers
+def read_net_layers(path, lef_paths):
+    via_layers = {}
+    for lef in lef_paths:
+        via = None
+        for line in open(lef):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "VIA":
+                via = words[1]
+                via_layers[via] = set()
+            elif via and words[:1] == ["LAYER"]:
+                via_layers[via].add(words[1])
+            elif via and words[:1] == ["END"]:
+                via = None
+    layers = {}
+    section = None
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith(("VIAS", "NETS", "SPECIALNETS")):
+                section = line.split()[0]
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            if section == "VIAS":
+                match = re.match(r"\s*-\s+(\S+).*\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", line)
+                if match:
+                    via_layers[match.group(1)] = set(match.group(2, 3, 4))
+            elif section == "NETS":
+                match = re.match(r"\s*-\s+(\S+)", line)
+                if match:
+                    net = match.group(1).replace("\\", "")
+                    layers[net] = set()
+                for word in re.findall(r"\b[A-Za-z][\w]*\b", line):
+                    if word in via_layers:
+                        layers[net] |= via_layers[word]
+                    elif re.fullmatch(r"M\d+", word):
+                        layers[net].add(word)
+    return layers
+
+
+def read_positions(path):
+    positions = {}
+    masters = {}
+    units = 1000.0
+    in_components = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components and line.lstrip().startswith("-"):
+                words = line.split()
+                name = words[1].replace("\\", "")
+                masters[name] = words[2]
+                match = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match:
+                    positions[name] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    return positions, masters
+
+
+def read_spares(path):
+    groups = {}
+    current = None
+    for line in open(path):
+        match = SPARE_GROUP.match(line)
+        if match:
+            current = match.group(1)
+            groups[current] = {"at": (float(match.group(2)), float(match.group(3))), "cells": []}
+            continue
+        match = SPARE_CELL.match(line)
+        if match and current and not line.startswith("#"):
+            groups[current]["cells"].append((f"{current}_{match.group(1)}", match.group(2)))
+    return groups
+
+
+def stage_cone(args):
+    directions = read_lef_pins(args.lef)
+    functions, stateful = read_liberty(args.liberty)
+    print("metal-patch: reading the netlists")
+    base = BusNetlist(args.base, directions)
+    new = BusNetlist(args.new, directions)
+    fixed = {}
+    for name, (master, pins) in base.cells.items():
+        if master.startswith("TIELO"):
+            fixed.update({net: 0 for net in pins.values()})
+        elif master.startswith("TIEHI"):
+            fixed.update({net: 1 for net in pins.values()})
+    for assignment in args.hold:
+        port, value = assignment.split("=")
+        fixed[port] = int(value)
+    new_fixed = {net: value for net, value in fixed.items() if net in new.inputs}
+    base_model = Model(base, functions, stateful, fixed)
+    new_model = Model(new, functions, stateful, new_fixed)
+
+    # Registers, macros and ports must pair by name
+    base_state = {name for name in base.cells if base_model.boundary(name) and not base.cells[name][0].startswith("TIE")}
+    new_state = {name for name in new.cells if new_model.boundary(name) and not new.cells[name][0].startswith("TIE")}
+    spares = {name for group in read_spares(args.spares).values() for name, _ in group["cells"]}
+    added = sorted(new_state - base_state)
+    if added:
+        sys.exit(f"metal-patch: the new netlist has {len(added)} state cells that the base lacks, such as {added[:3]}; "
+                 "this mode builds combinational changes only")
+    dropped = sorted(name for name in base_state - new_state if name not in spares and not base.cells[name][0].startswith("ICG"))
+    if dropped:
+        print(f"metal-patch: note: {len(dropped)} base state cells are absent from the new netlist, such as {dropped[:3]}")
+
+    # Simulate both netlists from the same random state
+    print(f"metal-patch: simulating {len(base.cells)} and {len(new.cells)} cells on {WORDS * 64} patterns")
+    variables = random_variables(args.seed)
+    base_values = base_model.evaluate(variables)
+    new_values = new_model.evaluate(variables)
+    base_targets = targets(base, base_model)
+    new_targets = targets(new, new_model)
+    changed = []
+    for key, net in sorted(new_targets.items()):
+        if key[0] and key[0] not in base.cells:
+            continue
+        if not key[0] and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in args.ignore_port):
+            continue
+        if key not in base_targets:
+            continue
+        if not numpy.array_equal(new_values[net], base_values[base_targets[key]]):
+            changed.append(key)
+    print(f"metal-patch: {len(changed)} pins change their function")
+    if not changed:
+        sys.exit("metal-patch: nothing changes between the two netlists")
+    if len(changed) > args.most_pins:
+        sys.exit(f"metal-patch: {len(changed)} pins change, more than {args.most_pins}: {changed[:5]}")
+
+    # Cut nets for each changed pin
+    held = set(args.held_layer)
+    net_layers = read_net_layers(args.def_file, args.lef) if args.def_file else {}
+    patches = []
+    for key in changed:
+        base_net = base_targets[key]
+        target_support = support(new, new_model, new_targets[key])
+        candidates = dict(cone(base, base_model, base_net, CONE_DEPTH))
+        stem = re.sub(r"\[\d+\][^.]*$", "", key[0])
+        for other, net in base_targets.items():
+            if other[0] and other[0] != key[0] and re.sub(r"\[\d+\][^.]*$", "", other[0]) == stem:
+                if support(base, base_model, net) & target_support:
+                    for found, depth in cone(base, base_model, net, SIBLING_DEPTH).items():
+                        candidates.setdefault(found, depth)
+        candidates = [net for net, _ in sorted(candidates.items(), key=lambda item: (item[1], item[0]))
+                      if net in base_values and net not in fixed and not net.startswith("clknet")]
+        base_bits = {net: bits(base_values[net]) for net in candidates}
+
+        # Nets on held layers would have to be rerouted there, so take them last
+        free = [net for net in candidates if not net_layers.get(net, set()) & held]
+        result = rectify(bits(new_values[new_targets[key]]), free, base_bits, base_net)
+        if result is None:
+            print(f"metal-patch: note: {key[0]}/{key[1]} needs a net routed on the held layers")
+            result = rectify(bits(new_values[new_targets[key]]), candidates, base_bits, base_net)
+        if result is None:
+            sys.exit(f"metal-patch: no set of at most {MOST_CUTS} nets near {key} gives its new function")
+        cuts, table = result
+        patches.append((key, base_net, cuts, table))
+        print(f"metal-patch: {key[0]}/{key[1]} takes {len(cuts)} nets: {' '.join(cuts)}")
+
+    # Logic of the patch, for synthesis with the spare types alone
+    cut_ports = {}
+    for _, _, cuts, _ in patches:
+        for net in cuts:
+            cut_ports.setdefault(net, f"cut_{len(cut_ports)}")
+    with open(args.logic, "w") as handle:
+        handle.write("// Generated by scripts/metal_patch.py: the function of each changed pin over its cut nets\n")
+        ports = list(cut_ports.values()) + [f"pin_{index}" for index in range(len(patches))]
+        handle.write(f"module metal_patch ({', '.join(ports)});\n")
+        for port in cut_ports.values():
+            handle.write(f"  input {port};\n")
+        for index, (key, _, cuts, table) in enumerate(patches):
+            handle.write(f"  output reg pin_{index};\n")
+            select = ", ".join(cut_ports[net] for net in reversed(cuts))
+            handle.write(f"  always @* begin\n    case ({{{select}}})\n")
+            for value in range(2 ** len(cuts)):
+                if value in table:
+                    handle.write(f"      {len(cuts)}'d{value}: pin_{index} = 1'b{table[value]};\n")
+            handle.write(f"      default: pin_{index} = 1'bx;\n    endcase\n  end\n")
+        handle.write("endmodule\n")
+    with open(args.cuts, "w") as handle:
+        handle.write("# PIN_INDEX INSTANCE PIN OLD_NET, then the cut nets as PORT NET\n")
+        for index, (key, base_net, _, _) in enumerate(patches):
+            handle.write(f"pin pin_{index} {key[0] or '-'} {key[1]} {base_net}\n")
+        for net, port in cut_ports.items():
+            handle.write(f"cut {port} {net}\n")
+
+    # Cells other than the spares' gate types are not to be used
+    allowed = set(args.allow) or {master for group in read_spares(args.spares).values() for _, master in group["cells"]
+                                  if master in functions and master not in stateful}
+    with open(args.dont_use, "w") as handle:
+        for cell in sorted(functions):
+            if cell not in allowed:
+                handle.write(cell + "\n")
+    print(f"metal-patch: {len(patches)} pins over {len(cut_ports)} cut nets written to {args.logic}")
+
+
+def read_mapped(path, directions):
+    text = open(path).read()
+    gates = []
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", text, re.S | re.M):
+        master, name, body = match.groups()
+        if master in ("module", "input", "output", "wire") or master not in directions:
+            continue
+        pins = {pin: plain(net) for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)", body)}
+        gates.append((plain(name), master, pins))
+    assigns = {}
+    for match in re.finditer(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M):
+        assigns[plain(match.group(1))] = plain(match.group(2))
+    return gates, assigns
+
+
+def real_port(net, assigns):
+    while net in assigns:
+        net = assigns[net]
+    return net
+
+
+def stage_bind(args):
+    directions = read_lef_pins(args.lef)
+    gates, assigns = read_mapped(args.mapped, directions)
+    positions, masters = read_positions(args.def_file)
+    groups = read_spares(args.spares)
+    pins = {}
+    cuts = {}
+    for line in open(args.cuts):
+        words = line.split()
+        if words and words[0] == "pin":
+            pins[words[1]] = (words[2], words[3], words[4])
+        elif words and words[0] == "cut":
+            cuts[words[1]] = words[2]
+    tie_of = {}
+    for group, entry in groups.items():
+        tie_of[group] = f"{group}_low"
+
+    # Nets of the patch: cut nets keep their names, inner nets get new ones
+    def real(net):
+        while net in assigns:
+            net = assigns[net]
+        if net in cuts:
+            return cuts[net]
+        if net in ("1'b0", "1'b1"):
+            sys.exit(f"metal-patch: the patch needs the constant {net}, which no spare gives")
+        return f"{args.prefix}_{net.replace('[', '_').replace(']', '')}"
+
+    # Where each gate should sit: among the cells that its nets reach
+    base = BusNetlist(args.base, directions)
+    fixed_at = {}
+    for port, (instance, _, _) in pins.items():
+        if instance in positions:
+            fixed_at[port] = [positions[instance]]
+    for port, net in cuts.items():
+        cell, _ = base.driver.get(net, ("", ""))
+        if cell in positions:
+            fixed_at[port] = [positions[cell]]
+    gate_nets = {gate: {real_port(net, assigns) for net in connections.values()} for gate, _, connections in gates}
+    at = {}
+    for gate in gate_nets:
+        points = [point for net in gate_nets[gate] for point in fixed_at.get(net, [])]
+        if not points:
+            points = [point for net_points in fixed_at.values() for point in net_points]
+        at[gate] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    for _ in range(20):
+        moved = {}
+        for gate, nets in gate_nets.items():
+            points = [point for net in nets for point in fixed_at.get(net, [])]
+            points += [at[other] for other, others in gate_nets.items() if other != gate and others & nets]
+            moved[gate] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        at = moved
+
+    # Each gate takes the nearest free spare of its type
+    free = collections.defaultdict(list)
+    for group, entry in groups.items():
+        for name, master in entry["cells"]:
+            if name in positions:
+                free[master].append((name, group))
+    used = []
+    lines = []
+    new_nets = set()
+    for gate, master, connections in gates:
+        if not free.get(master):
+            sys.exit(f"metal-patch: type {master} ran out: no free spare is left for gate {gate}")
+        free[master].sort(key=lambda entry: math.dist(positions[entry[0]], at[gate]))
+        spare, group = free[master][0]
+        distance = math.dist(positions[spare], at[gate])
+        if distance > args.reach:
+            sys.exit(f"metal-patch: type {master} ran out within {args.reach} um of gate {gate} at "
+                     f"({at[gate][0]:.1f}, {at[gate][1]:.1f}); the nearest free one is {distance:.1f} um away")
+        free[master].pop(0)
+        used.append((spare, master, group, distance))
+        for pin, net in connections.items():
+            name = real(net)
+            if not name.startswith(args.prefix) and name not in cuts.values():
+                sys.exit(f"metal-patch: gate {gate} pin {pin} reads {net}, which is neither a cut nor a patch net")
+            if name.startswith(args.prefix):
+                new_nets.add(name)
+            output = directions[master].get(pin) == "OUTPUT"
+            lines.append(f"{spare} {pin} {name} {'-' if output else tie_of[group]}")
+    for port, (instance, pin, old_net) in pins.items():
+        lines.append(f"{instance} {pin} {real(port)} {old_net}")
+
+    # Nets whose wires change: cut nets, patch nets, the changed pins' old nets and the ties
+    touched = set(cuts.values()) | new_nets | {old for _, _, old in pins.values()} | \
+        {tie_of[group] for _, _, group, _ in used}
+    # Every touched net is routed anew, so none may hold wires on the kept layers
+    if args.held_layer:
+        net_layers = read_net_layers(args.def_file, args.lef)
+        clash = sorted(net for net in touched if net_layers.get(net, set()) & set(args.held_layer))
+        if clash:
+            sys.exit(f"metal-patch: {len(clash)} nets to route have wires on the kept layers: {' '.join(clash[:5])}")
+    with open(args.edits, "w") as handle:
+        handle.write("# Generated by scripts/metal_patch.py: INSTANCE PIN NEW_NET OLD_NET\n")
+        handle.write("\n".join(lines) + "\n")
+    with open(args.touched, "w") as handle:
+        handle.write("\n".join(sorted(touched)) + "\n")
+    with open(args.report, "w") as handle:
+        handle.write("Metal-only patch\n\n")
+        handle.write(f"Changed pins          {len(pins)}\n")
+        for port, (instance, pin, old_net) in sorted(pins.items()):
+            handle.write(f"  {instance}/{pin} (was {old_net})\n")
+        handle.write(f"Cut nets              {len(cuts)}\n")
+        handle.write(f"Spare cells used      {len(used)}\n")
+        for spare, master, group, distance in used:
+            handle.write(f"  {spare:28s} {master:22s} {distance:6.1f} um from its gate's place among its nets\n")
+        handle.write(f"Nets to route         {len(touched)}\n")
+        count = collections.Counter(master for _, master, _, _ in used)
+        for master in sorted(free):
+            handle.write(f"  {master:22s} used {count.get(master, 0):3d}, left {len(free[master]):3d}\n")
+    print(f"metal-patch: {len(used)} spare cells bound, {len(touched)} nets to route, report in {args.report}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("stage", choices=["cone", "bind"])
+    parser.add_argument("--base", required=True, help="final netlist of the base layout")
+    parser.add_argument("--new", help="synthesized netlist of the changed RTL")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--spares", required=True)
+    parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held during the comparison")
+    parser.add_argument("--ignore-port", action="append", default=[], help="output ports that only the layout drives (scan)")
+    parser.add_argument("--allow", action="append", default=[], help="cell types for the patch, else the spares' gates")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--most-pins", type=int, default=64)
+    parser.add_argument("--logic")
+    parser.add_argument("--cuts")
+    parser.add_argument("--dont-use")
+    parser.add_argument("--mapped")
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--held-layer", action="append", default=[], help="layer whose wires the change keeps")
+    parser.add_argument("--reach", type=float, default=60.0)
+    parser.add_argument("--prefix", default="metal")
+    parser.add_argument("--edits")
+    parser.add_argument("--touched")
+    parser.add_argument("--report")
+    args = parser.parse_args()
+    if args.stage == "cone":
+        stage_cone(args)
+    else:
+        stage_bind(args)
+
+
+if __name__ == "__main__":
+    main()

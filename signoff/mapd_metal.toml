@@ -1,0 +1,149 @@
+# Sign-off of a metal-only ECO on the base layout
+name = "mapd-metal"
+include = ["signoff/mapd.limits.toml", "signoff/mapd_power.toml"]
+design = "$build/change/src/design.json"
+
+# Build folder, which the Makefile gives as -D build=$(BUILD)
+[vars]
+build = "build"
+
+[files]
+synth = "$build/change/synth/mapd.v"
+def = "$build/change/metal_final/mapd.def"
+gds = "$build/change/metal_final/mapd.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mapd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mapd_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+# Scan ports in functional mode
+# The specification budgets the scan ports only in shift. In func they carry
+# no data, but the chain ends are still real paths, so they get the shift
+# mode's share of the period of their chain's clock.
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the registers are word-aligned and at most 12 bits wide, so the byte offset and the upper write bits are ignored as the interface specifies"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.first"]
+modes = ["func"]
+reason = "asynchronous reset pin into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n"]
+to = ["u_apb_reset_sync.first"]
+modes = ["func"]
+reason = "asynchronous reset pin into its two-stage synchronizer"
+
+# Handshakes between pclk and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_request", "u_regs.config_ack", "u_regs.status_request", "u_regs.status_ack", "u_regs.core_alive"]
+reason = "four-phase request and acknowledge of the configuration and status transfers, and the core-alive level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_held"]
+reason = "configuration word held stable while its request is up, captured under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_held"]
+reason = "status and counters held stable while their request is up, captured under the synchronized request"
+
+# Power at the workload
+# The clocks of the register banks are gated since release 1.1, which drew
+# 80.0 mW against 96.2 mW in release 1.0.
+[[goal]]
+figure = "power_mw"
+max = 88
+
+# Port registers against the mean clock arrival
+# The specification holds them to 40 ps at SS, inside the 50 ps limit, so
+# that a later ECO keeps room at the ports ("Clock tree").
+[[goal]]
+figure = "port_skew_ns"
+max = 0.040
+
+# Power of the changed layout
+# The spares that the change uses draw little, and the layout must not draw
+# more than release 1.2 did (80.1 mW), as release 1.3 does not.
+[[goal]]
+figure = "power_mw"
+max = 80.1
+
+# Size of the ECO
+# A metal-only change adds, removes, moves and resizes no cell. The bound on
+# rerouted nets is set for each change from its patch report; release 1.4's
+# LLR clamp routes 66 nets.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
+
+# Frozen base layout
+# The base layers and every wire and via from V5 up are those of the base,
+# so that only the masks of M1 to M5 and V1 to V4 change.
+[frozen]
+start = "$build/final/mapd.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "a metal-only ECO on the final base layout: spare cells take the change, and only the lower metal is rerouted"
