@@ -54,7 +54,8 @@ $(SYNTH_DIR)/mapd.v: $(STAMPS)/synth.hash
 FORCE:
 
 # Mapping of a metal-only patch onto the spare cells' types
-# Every other cell is left out by the list that the patch script writes, and
-# the patch is built for area, since each gate takes one spare.
-metal_map = gatesyn --top metal_patch $(addprefix --lib ,$(call asap7_slow,RVT)) \
-  $$(sed 's/^/--dont-use /' $(2)) --goal area --threads 1 -o $(3) $(1)
+# Every other cell is left out by the list that the patch script writes. The
+# patch's delay bound makes gatesyn take the shallowest form, with little more
+# area than its smallest, since each gate takes one spare.
+metal_map = gatesyn --top metal_patch $(addprefix --lib ,$(call asap7_slow,RVT)) --sdc $(2) \
+  $$(sed 's/^/--dont-use /' $(3)) --goal area --threads 1 -o $(4) $(1)
