@@ -256,7 +256,7 @@ METAL_FINAL    := $(CHANGE_DIR)/metal_final
 METAL_LEFS      = $(CHANGE_LEFS)
 METAL_CONE_INPUTS  = $(CHANGE_SYNTH) $(FINAL_DIR)/mapd.v $(FINAL_DIR)/mapd.def $(PLACE_DIR)/spares.txt \
                      scripts/metal_patch.py scripts/eco_patch.py $(METAL_DIR)/settings.txt
-METAL_MAP_INPUTS   = $(METAL_DIR)/patch_logic.v $(METAL_DIR)/dont_use.txt $(wildcard tools/synth.mk)
+METAL_MAP_INPUTS   = $(METAL_DIR)/patch_logic.v $(METAL_DIR)/patch_logic.sdc $(METAL_DIR)/dont_use.txt $(wildcard tools/synth.mk)
 METAL_BIND_INPUTS  = $(METAL_DIR)/mapped.v $(METAL_DIR)/cuts.txt $(FINAL_DIR)/mapd.def $(PLACE_DIR)/spares.txt \
                      scripts/metal_patch.py $(METAL_DIR)/settings.txt
 METAL_EDIT_INPUTS  = $(METAL_DIR)/edits.txt $(METAL_DIR)/touched.txt $(FINAL_DIR)/mapd.def flow/metal_eco.tcl \
@@ -276,16 +276,19 @@ $(METAL_DIR)/settings.txt: FORCE
 
 # Changed pins, the nets of the base that feed their new function, and that function
 $(STAMPS)/metal_cone.hash: | change-synth $(FINAL_DIR)/mapd.gds $(METAL_DIR)/settings.txt
-$(METAL_DIR)/patch_logic.v $(METAL_DIR)/cuts.txt $(METAL_DIR)/dont_use.txt &: $(STAMPS)/metal_cone.hash
+$(METAL_DIR)/patch_logic.v $(METAL_DIR)/patch_logic.sdc $(METAL_DIR)/cuts.txt $(METAL_DIR)/dont_use.txt &: \
+    $(STAMPS)/metal_cone.hash
 	python3 scripts/metal_patch.py cone --base $(FINAL_DIR)/mapd.v --new $(CHANGE_SYNTH) --def $(FINAL_DIR)/mapd.def \
 	  $(addprefix --lef ,$(METAL_LEFS)) $(addprefix --liberty ,$(SYNTH_LIBS)) --spares $(PLACE_DIR)/spares.txt \
 	  --hold scan_en=0 --ignore-port 'scan_out*' $(addprefix --held-layer ,$(METAL_KEPT)) \
-	  --logic $(METAL_DIR)/patch_logic.v --cuts $(METAL_DIR)/cuts.txt --dont-use $(METAL_DIR)/dont_use.txt
+	  --logic $(METAL_DIR)/patch_logic.v --constraints $(METAL_DIR)/patch_logic.sdc --cuts $(METAL_DIR)/cuts.txt \
+	  --dont-use $(METAL_DIR)/dont_use.txt
 
 # Gates of the spares' types
 $(STAMPS)/metal_map.hash: | $(METAL_DIR)/patch_logic.v
 $(METAL_DIR)/mapped.v: $(STAMPS)/metal_map.hash
-	$(call metal_map,$(METAL_DIR)/patch_logic.v,$(METAL_DIR)/dont_use.txt,$@) > $(METAL_DIR)/map.log 2>&1 || \
+	$(call metal_map,$(METAL_DIR)/patch_logic.v,$(METAL_DIR)/patch_logic.sdc,$(METAL_DIR)/dont_use.txt,$@) \
+	  > $(METAL_DIR)/map.log 2>&1 || \
 	  { tail -20 $(METAL_DIR)/map.log; exit 1; }
 
 # Each gate on the nearest free spare of its type
@@ -295,6 +298,9 @@ $(METAL_DIR)/edits.txt $(METAL_DIR)/touched.txt $(METAL_DIR)/patch_report.txt &:
 	  $(addprefix --lef ,$(METAL_LEFS)) --spares $(PLACE_DIR)/spares.txt --cuts $(METAL_DIR)/cuts.txt \
 	  --mapped $(METAL_DIR)/mapped.v --reach $(METAL_REACH) --prefix $(METAL_PREFIX) $(addprefix --held-layer ,$(METAL_KEPT)) \
 	  --edits $(METAL_DIR)/edits.txt --touched $(METAL_DIR)/touched.txt --report $(METAL_DIR)/patch_report.txt
+	python3 scripts/metal_patch.py check --base $(FINAL_DIR)/mapd.v --new $(CHANGE_SYNTH) --edits $(METAL_DIR)/edits.txt \
+	  $(addprefix --lef ,$(METAL_LEFS)) $(addprefix --liberty ,$(SYNTH_LIBS)) --spares $(PLACE_DIR)/spares.txt \
+	  --hold scan_en=0 --ignore-port 'scan_out*' --seed 2
 	@cat $(METAL_DIR)/patch_report.txt
 
 # Joined and routed on the base layout, then spliced into its DEF
@@ -351,12 +357,26 @@ metal-signoff: metal signoff/mapd_power.toml
 # project's own checks all decide. The views take their reports from the
 # sign-off run, and the clock tree check reads their parasitics. SIGNOFF_FLAGS
 # takes --record for a run whose figures are to be kept, or --release.
+# Release 1.4 is the LLR clamp, a metal-only ECO on the layout of release 1.3,
+# and signoff-base signs off that base layout as release 1.3.
 SIGNOFF_FLAGS ?=
-signoff: gds signoff/mapd_power.toml
+RELEASE_PATCHES = eco/llr_clamp_rtl.patch eco/llr_clamp_model.patch eco/llr_clamp_tb.patch
+.PHONY: signoff-base
+signoff:
+	@$(MAKE) --no-print-directory metal-signoff CHANGE_PATCHES="$(RELEASE_PATCHES)" METAL_PREFIX=eco_llr \
+	  METAL_CONFIG=signoff/mapd_metal.toml NUM_CORES=$(NUM_CORES) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+# Lock, design, bench, mutants and coverage of the release's patched copy
+.PHONY: release-function
+release-function:
+	@$(MAKE) --no-print-directory metal-function CHANGE_PATCHES="$(RELEASE_PATCHES)" METAL_CONFIG=signoff/mapd_metal.toml \
+	  NUM_CORES=$(NUM_CORES)
+
+signoff-base: gds signoff/mapd_power.toml
 	signoff run signoff/mapd.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); command=$$?; \
 	  $(MAKE) --no-print-directory handoff; views=$$?; \
 	  $(MAKE) --no-print-directory own-checks; own=$$?; \
-	  echo "signoff: command exit $$command, hand-off exit $$views, own checks exit $$own"; \
+	  echo "signoff-base: command exit $$command, hand-off exit $$views, own checks exit $$own"; \
 	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ]
 
 # Hold buffers of the final layout by class, at FF with the hand-off parasitics

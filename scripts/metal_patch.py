@@ -297,6 +297,34 @@ def rectify(target_bits, candidates, base_bits, first):
 
 
 # Layers that each routed net of a DEF uses, vias by their cut layers
+# Two-level form of a function with free combinations, by prime implicants
+def sum_of_products(width, ones, free):
+    terms = {(value, 0) for value in ones | free}
+    primes = set()
+    while terms:
+        merged = set()
+        used = set()
+        by_mask = collections.defaultdict(set)
+        for value, mask in terms:
+            by_mask[mask].add(value)
+        for mask, values in by_mask.items():
+            for value in values:
+                for bit in range(width):
+                    if not (mask >> bit) & 1 and not (value >> bit) & 1 and (value | 1 << bit) in values:
+                        merged.add((value, mask | 1 << bit))
+                        used.update({(value, mask), (value | 1 << bit, mask)})
+        primes |= terms - used
+        terms = merged
+    cover = []
+    remaining = set(ones)
+    while remaining:
+        best = max(sorted(primes), key=lambda prime: sum(1 for value in remaining
+                                                         if value & ~prime[1] == prime[0] & ~prime[1]))
+        cover.append(best)
+        remaining = {value for value in remaining if value & ~best[1] != best[0] & ~best[1]}
+    return cover
+
+
 def read_net_layers(path, lef_paths):
     via_layers = {}
     for lef in lef_paths:
@@ -376,38 +404,7 @@ def read_spares(path):
     return groups
 
 
-def stage_cone(args):
-    directions = read_lef_pins(args.lef)
-    functions, stateful = read_liberty(args.liberty)
-    print("metal-patch: reading the netlists")
-    base = BusNetlist(args.base, directions)
-    new = BusNetlist(args.new, directions)
-    fixed = {}
-    for name, (master, pins) in base.cells.items():
-        if master.startswith("TIELO"):
-            fixed.update({net: 0 for net in pins.values()})
-        elif master.startswith("TIEHI"):
-            fixed.update({net: 1 for net in pins.values()})
-    for assignment in args.hold:
-        port, value = assignment.split("=")
-        fixed[port] = int(value)
-    new_fixed = {net: value for net, value in fixed.items() if net in new.inputs}
-    base_model = Model(base, functions, stateful, fixed)
-    new_model = Model(new, functions, stateful, new_fixed)
-
-    # Registers, macros and ports must pair by name
-    base_state = {name for name in base.cells if base_model.boundary(name) and not base.cells[name][0].startswith("TIE")}
-    new_state = {name for name in new.cells if new_model.boundary(name) and not new.cells[name][0].startswith("TIE")}
-    spares = {name for group in read_spares(args.spares).values() for name, _ in group["cells"]}
-    added = sorted(new_state - base_state)
-    if added:
-        sys.exit(f"metal-patch: the new netlist has {len(added)} state cells that the base lacks, such as {added[:3]}; "
-                 "this mode builds combinational changes only")
-    dropped = sorted(name for name in base_state - new_state if name not in spares and not base.cells[name][0].startswith("ICG"))
-    if dropped:
-        print(f"metal-patch: note: {len(dropped)} base state cells are absent from the new netlist, such as {dropped[:3]}")
-
-    # Simulate both netlists from the same random state
+def compare(base, new, base_model, new_model, args):
     print(f"metal-patch: simulating {len(base.cells)} and {len(new.cells)} cells on {WORDS * 64} patterns")
     variables = random_variables(args.seed)
     base_values = base_model.evaluate(variables)
@@ -424,6 +421,67 @@ def stage_cone(args):
             continue
         if not numpy.array_equal(new_values[net], base_values[base_targets[key]]):
             changed.append(key)
+    return changed, base_values, new_values, base_targets, new_targets
+
+
+def models(args):
+    directions = read_lef_pins(args.lef)
+    functions, stateful = read_liberty(args.liberty)
+    print("metal-patch: reading the netlists")
+    base = BusNetlist(args.base, directions)
+    new = BusNetlist(args.new, directions)
+    fixed = {}
+    for name, (master, pins) in base.cells.items():
+        if master.startswith("TIELO"):
+            fixed.update({net: 0 for net in pins.values()})
+        elif master.startswith("TIEHI"):
+            fixed.update({net: 1 for net in pins.values()})
+    for assignment in args.hold:
+        port, value = assignment.split("=")
+        fixed[port] = int(value)
+    new_fixed = {net: value for net, value in fixed.items() if net in new.inputs}
+    return base, new, Model(base, functions, stateful, fixed), Model(new, functions, stateful, new_fixed), \
+        functions, stateful, fixed
+
+
+# The base with the patch's edits against the new netlist, on other patterns
+def stage_check(args):
+    base, new, base_model, new_model, _, _, _ = models(args)
+    edits = 0
+    for line in open(args.edits):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        instance, pin, net = words[:3]
+        if instance not in base.cells:
+            sys.exit(f"metal-patch: the edits name {instance}, which the base lacks")
+        base.cells[instance][1][pin] = net
+        edits += 1
+    changed, _, _, _, _ = compare(base, new, base_model, new_model, args)
+    if changed:
+        sys.exit(f"metal-patch: FAIL: with the patch, {len(changed)} pins still differ from the new netlist, "
+                 f"such as {changed[:3]}")
+    print(f"metal-patch: with its {edits} edits the base equals the new netlist at every register, macro and port "
+          f"on {WORDS * 64} patterns of seed {args.seed}")
+
+
+def stage_cone(args):
+    base, new, base_model, new_model, functions, stateful, fixed = models(args)
+
+    # Registers, macros and ports must pair by name
+    base_state = {name for name in base.cells if base_model.boundary(name) and not base.cells[name][0].startswith("TIE")}
+    new_state = {name for name in new.cells if new_model.boundary(name) and not new.cells[name][0].startswith("TIE")}
+    spares = {name for group in read_spares(args.spares).values() for name, _ in group["cells"]}
+    added = sorted(new_state - base_state)
+    if added:
+        sys.exit(f"metal-patch: the new netlist has {len(added)} state cells that the base lacks, such as {added[:3]}; "
+                 "this mode builds combinational changes only")
+    dropped = sorted(name for name in base_state - new_state if name not in spares and not base.cells[name][0].startswith("ICG"))
+    if dropped:
+        print(f"metal-patch: note: {len(dropped)} base state cells are absent from the new netlist, such as {dropped[:3]}")
+
+    # Simulate both netlists from the same random state
+    changed, base_values, new_values, base_targets, new_targets = compare(base, new, base_model, new_model, args)
     print(f"metal-patch: {len(changed)} pins change their function")
     if not changed:
         sys.exit("metal-patch: nothing changes between the two netlists")
@@ -444,6 +502,16 @@ def stage_cone(args):
                 if support(base, base_model, net) & target_support:
                     for found, depth in cone(base, base_model, net, SIBLING_DEPTH).items():
                         candidates.setdefault(found, depth)
+        # A hold buffer's output carries its input's function later: the patch
+        # takes the input, since its own gates give the hold delay
+        for net in list(candidates):
+            cell, _ = base.driver.get(net, ("", ""))
+            if net != base_net and cell.startswith("hold") and not base_model.boundary(cell):
+                source = [source for pin, source in base.cells[cell][1].items()
+                          if base.directions[base.cells[cell][0]].get(pin) != "OUTPUT"]
+                depth = candidates.pop(net)
+                if len(source) == 1:
+                    candidates[source[0]] = min(depth, candidates.get(source[0], depth))
         candidates = [net for net, _ in sorted(candidates.items(), key=lambda item: (item[1], item[0]))
                       if net in base_values and net not in fixed and not net.startswith("clknet")]
         base_bits = {net: bits(base_values[net]) for net in candidates}
@@ -466,20 +534,29 @@ def stage_cone(args):
         for net in cuts:
             cut_ports.setdefault(net, f"cut_{len(cut_ports)}")
     with open(args.logic, "w") as handle:
-        handle.write("// Generated by scripts/metal_patch.py: the function of each changed pin over its cut nets\n")
+        handle.write("// Generated by scripts/metal_patch.py: the function of each changed pin over its cut nets,\n")
+        handle.write("// as prime implicants with the combinations that never occurred left free\n")
         ports = list(cut_ports.values()) + [f"pin_{index}" for index in range(len(patches))]
         handle.write(f"module metal_patch ({', '.join(ports)});\n")
         for port in cut_ports.values():
             handle.write(f"  input {port};\n")
         for index, (key, _, cuts, table) in enumerate(patches):
-            handle.write(f"  output reg pin_{index};\n")
-            select = ", ".join(cut_ports[net] for net in reversed(cuts))
-            handle.write(f"  always @* begin\n    case ({{{select}}})\n")
-            for value in range(2 ** len(cuts)):
-                if value in table:
-                    handle.write(f"      {len(cuts)}'d{value}: pin_{index} = 1'b{table[value]};\n")
-            handle.write(f"      default: pin_{index} = 1'bx;\n    endcase\n  end\n")
+            width = len(cuts)
+            ones = {value for value, bit in table.items() if bit}
+            free = set(range(2 ** width)) - set(table)
+            products = []
+            for value, mask in sum_of_products(width, ones, free):
+                literals = [("" if (value >> (width - 1 - position)) & 1 else "~") + cut_ports[net]
+                            for position, net in enumerate(cuts) if not (mask >> (width - 1 - position)) & 1]
+                products.append("(" + " & ".join(literals) + ")" if literals else "1'b1")
+            handle.write(f"  output pin_{index};\n")
+            expression = " | ".join(products) if products else "1'b0"
+            handle.write(f"  assign pin_{index} = {expression};\n")
         handle.write("endmodule\n")
+    # Aim synthesis at a short patch, so that it takes the shallowest form
+    with open(args.constraints, "w") as handle:
+        handle.write("# Generated by scripts/metal_patch.py: delay that the patch's synthesis aims at\n")
+        handle.write(f"set_max_delay {args.patch_delay:g} -from [all_inputs] -to [all_outputs]\n")
     with open(args.cuts, "w") as handle:
         handle.write("# PIN_INDEX INSTANCE PIN OLD_NET, then the cut nets as PORT NET\n")
         for index, (key, base_net, _, _) in enumerate(patches):
@@ -545,50 +622,141 @@ def stage_bind(args):
             sys.exit(f"metal-patch: the patch needs the constant {net}, which no spare gives")
         return f"{args.prefix}_{net.replace('[', '_').replace(']', '')}"
 
-    # Where each gate should sit: among the cells that its nets reach
+    # Fixed ends of the patch's nets: the drivers of the cut nets and the changed pins
     base = BusNetlist(args.base, directions)
-    fixed_at = {}
+    fixed_at = collections.defaultdict(list)
     for port, (instance, _, _) in pins.items():
         if instance in positions:
-            fixed_at[port] = [positions[instance]]
+            fixed_at[port].append(positions[instance])
     for port, net in cuts.items():
         cell, _ = base.driver.get(net, ("", ""))
         if cell in positions:
-            fixed_at[port] = [positions[cell]]
+            fixed_at[port].append(positions[cell])
+    gate_master = {gate: master for gate, master, _ in gates}
     gate_nets = {gate: {real_port(net, assigns) for net in connections.values()} for gate, _, connections in gates}
-    at = {}
-    for gate in gate_nets:
-        points = [point for net in gate_nets[gate] for point in fixed_at.get(net, [])]
-        if not points:
-            points = [point for net_points in fixed_at.values() for point in net_points]
-        at[gate] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-    for _ in range(20):
-        moved = {}
-        for gate, nets in gate_nets.items():
-            points = [point for net in nets for point in fixed_at.get(net, [])]
-            points += [at[other] for other, others in gate_nets.items() if other != gate and others & nets]
-            moved[gate] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        at = moved
+    output_of = {gate: real_port(net, assigns) for gate, master, connections in gates
+                 for pin, net in connections.items() if directions[master].get(pin) == "OUTPUT"}
+    net_gates = collections.defaultdict(set)
+    for gate, nets in gate_nets.items():
+        for net in nets:
+            net_gates[net].add(gate)
 
-    # Each gate takes the nearest free spare of its type
-    free = collections.defaultdict(list)
+    def wire(net, place):
+        points = list(fixed_at.get(net, [])) + [positions[place[gate]] for gate in net_gates[net] if gate in place]
+        if len(points) < 2:
+            return 0.0
+        xs, ys = [x for x, _ in points], [y for _, y in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    # Each gate first takes the nearest free spare of its type to the cells
+    # that it drives, from the changed pins back to the cut nets
+    spares = collections.defaultdict(list)
     for group, entry in groups.items():
         for name, master in entry["cells"]:
             if name in positions:
-                free[master].append((name, group))
+                spares[master].append(name)
+    group_of = {name: group for group, entry in groups.items() for name, _ in entry["cells"]}
+
+    # A group whose tie net runs on the kept layers would change them when its
+    # tie net is routed again
+    net_layers = read_net_layers(args.def_file, args.lef) if args.held_layer else {}
+    barred = sorted(group for group in groups if net_layers.get(tie_of[group], set()) & set(args.held_layer))
+    if barred:
+        print(f"metal-patch: note: {len(barred)} groups have tie nets on the kept layers and give no spares: {' '.join(barred)}")
+        for master in spares:
+            spares[master] = [name for name in spares[master] if group_of[name] not in barred]
+    ends = [point for points in fixed_at.values() for point in points]
+    centre = (sum(x for x, _ in ends) / len(ends), sum(y for _, y in ends) / len(ends))
+    level = {}
+    for gate in gate_nets:
+        if output_of[gate] in pins:
+            level[gate] = 0
+    for depth in range(1, len(gate_nets) + 1):
+        for gate in gate_nets:
+            if gate not in level and any(level.get(other) == depth - 1 for other in net_gates[output_of[gate]]):
+                level[gate] = depth
+    place = {}
+    taken = set()
+    for gate in sorted(gate_nets, key=lambda gate: (level.get(gate, len(gate_nets)), gate)):
+        points = [positions[place[other]] for other in net_gates[output_of[gate]] if other in place]
+        points += [point for net in gate_nets[gate] for point in fixed_at.get(net, [])] + [centre]
+        anchor = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        master = gate_master[gate]
+        free = [name for name in spares.get(master, []) if name not in taken]
+        if not free:
+            sys.exit(f"metal-patch: type {master} ran out: no free spare is left for gate {gate}")
+        spare = min(free, key=lambda name: math.dist(positions[name], anchor))
+        if math.dist(positions[spare], anchor) > args.reach:
+            sys.exit(f"metal-patch: type {master} ran out within {args.reach} um of gate {gate} at "
+                     f"({anchor[0]:.1f}, {anchor[1]:.1f}); the nearest free one is "
+                     f"{math.dist(positions[spare], anchor):.1f} um away")
+        place[gate] = spare
+        taken.add(spare)
+    print(f"metal-patch: first places give {sum(wire(net, place) for net in net_gates):.0f} um of patch wire")
+
+    # Then move or swap gates among the spares of their type while that
+    # shortens the longest path's wire, and then the patch's wire in all
+    driver_of = {net: gate for gate, net in output_of.items()}
+    paths = []
+
+    def walk(net, trail):
+        gate = driver_of.get(net)
+        if gate is None:
+            paths.append(trail + [net])
+            return
+        for source in gate_nets[gate]:
+            if source != net:
+                walk(source, trail + [net])
+    for port in pins:
+        walk(port, [])
+
+    def cost():
+        wires = {net: wire(net, place) for net in net_gates}
+        longest = max((sum(wires[net] for net in path) for path in paths), default=0.0)
+        return 10 * longest + sum(wires.values()), longest
+
+    best_cost, longest = cost()
+    rounds = 0
+    improved = True
+    while improved and rounds < 20:
+        improved = False
+        rounds += 1
+        for gate in sorted(place):
+            holder = {spare: other for other, spare in place.items()}
+            choice = None
+            for spare in spares[gate_master[gate]]:
+                if spare == place[gate] or math.dist(positions[spare], centre) > args.reach:
+                    continue
+                other = holder.get(spare)
+                old = place[gate]
+                place[gate] = spare
+                if other:
+                    place[other] = old
+                trial, _ = cost()
+                place[gate] = old
+                if other:
+                    place[other] = spare
+                if trial < best_cost - 1e-6 and (choice is None or trial < choice[0]):
+                    choice = (trial, spare, other)
+            if choice:
+                best_cost, spare, other = choice
+                old = place[gate]
+                place[gate] = spare
+                if other:
+                    place[other] = old
+                improved = True
+    best_cost, longest = cost()
+    print(f"metal-patch: placed {len(place)} gates on spares after {rounds} rounds: "
+          f"{sum(wire(net, place) for net in net_gates):.0f} um of patch wire, {longest:.0f} um on the longest path")
+
     used = []
     lines = []
     new_nets = set()
     for gate, master, connections in gates:
-        if not free.get(master):
-            sys.exit(f"metal-patch: type {master} ran out: no free spare is left for gate {gate}")
-        free[master].sort(key=lambda entry: math.dist(positions[entry[0]], at[gate]))
-        spare, group = free[master][0]
-        distance = math.dist(positions[spare], at[gate])
-        if distance > args.reach:
-            sys.exit(f"metal-patch: type {master} ran out within {args.reach} um of gate {gate} at "
-                     f"({at[gate][0]:.1f}, {at[gate][1]:.1f}); the nearest free one is {distance:.1f} um away")
-        free[master].pop(0)
+        spare = place[gate]
+        group = group_of[spare]
+        points = [point for net in gate_nets[gate] for point in fixed_at.get(net, [])]
+        distance = min((math.dist(positions[spare], point) for point in points), default=0.0)
         used.append((spare, master, group, distance))
         for pin, net in connections.items():
             name = real(net)
@@ -606,7 +774,6 @@ def stage_bind(args):
         {tie_of[group] for _, _, group, _ in used}
     # Every touched net is routed anew, so none may hold wires on the kept layers
     if args.held_layer:
-        net_layers = read_net_layers(args.def_file, args.lef)
         clash = sorted(net for net in touched if net_layers.get(net, set()) & set(args.held_layer))
         if clash:
             sys.exit(f"metal-patch: {len(clash)} nets to route have wires on the kept layers: {' '.join(clash[:5])}")
@@ -623,17 +790,17 @@ def stage_bind(args):
         handle.write(f"Cut nets              {len(cuts)}\n")
         handle.write(f"Spare cells used      {len(used)}\n")
         for spare, master, group, distance in used:
-            handle.write(f"  {spare:28s} {master:22s} {distance:6.1f} um from its gate's place among its nets\n")
+            handle.write(f"  {spare:28s} {master:22s} {distance:6.1f} um from the nearest fixed end of its nets\n")
         handle.write(f"Nets to route         {len(touched)}\n")
         count = collections.Counter(master for _, master, _, _ in used)
-        for master in sorted(free):
-            handle.write(f"  {master:22s} used {count.get(master, 0):3d}, left {len(free[master]):3d}\n")
+        for master in sorted(spares):
+            handle.write(f"  {master:22s} used {count.get(master, 0):3d}, left {len(spares[master]) - count.get(master, 0):3d}\n")
     print(f"metal-patch: {len(used)} spare cells bound, {len(touched)} nets to route, report in {args.report}")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("stage", choices=["cone", "bind"])
+    parser.add_argument("stage", choices=["cone", "bind", "check"])
     parser.add_argument("--base", required=True, help="final netlist of the base layout")
     parser.add_argument("--new", help="synthesized netlist of the changed RTL")
     parser.add_argument("--lef", action="append", default=[])
@@ -646,6 +813,8 @@ def main():
     parser.add_argument("--most-pins", type=int, default=64)
     parser.add_argument("--logic")
     parser.add_argument("--cuts")
+    parser.add_argument("--constraints", help="SDC for the patch's synthesis")
+    parser.add_argument("--patch-delay", type=float, default=60.0, help="delay of the patch that synthesis aims at, ps")
     parser.add_argument("--dont-use")
     parser.add_argument("--mapped")
     parser.add_argument("--def", dest="def_file")
@@ -656,10 +825,7 @@ def main():
     parser.add_argument("--touched")
     parser.add_argument("--report")
     args = parser.parse_args()
-    if args.stage == "cone":
-        stage_cone(args)
-    else:
-        stage_bind(args)
+    {"cone": stage_cone, "bind": stage_bind, "check": stage_check}[args.stage](args)
 
 
 if __name__ == "__main__":
