@@ -74,6 +74,12 @@ neighbor decisions paired with them, the seeds, and the block pair at which
 step and freeze changes take effect. They do not depend on where the spine
 pauses.
 
+From release 1.4 every LLR on ``llr_data`` lies in -31 to +31. The FEC
+decoder that takes ``llr_data`` codes each LLR as a sign and a 5-bit
+magnitude, so an LLR that the detector saturates at -32 leaves as -31. Release
+1.3 and earlier can send -32. The LLRs inside the block, and so the decisions
+and the LMS update, still reach -32.
+
 The LLRs of symbols ``112b`` to ``112b + 111`` leave once the spine has
 delivered symbol ``112b + 121``. A sender that ends a stream therefore
 appends 10 symbols after the last one that it wants detected. Once that

@@ -52,7 +52,8 @@ ICI tap ``cr``, ``ci``     12      two's complement, unit 1/4 sample LSB
 Expected level             8       two's complement, unit 4 sample LSB
 Branch metric              4       unsigned, saturated at 15
 State metric               8       unsigned, modulo 256
-LLR                        6       two's complement, saturated to -32..31
+LLR                        6       two's complement, saturated to -32..31;
+                                   -31..31 on ``llr_data`` from release 1.4
 LMS step ``k``             4       the update is shifted right by ``k``
 =========================  ======  =============================================
 
@@ -170,6 +171,8 @@ LLR of step ``k`` (8 to 119):
 The tree minimum applies ``modmin`` in a balanced binary tree in index order:
 ``modmin(m[0], m[1])``, ``modmin(m[2], m[3])`` and so on, then the pairs of
 those results, down to one value. A positive LLR favors bit 0 (``x = +1``).
+The corner turn sends ``max(llr, -31)`` on ``llr_data`` from release 1.4
+(see "Release 1.4 LLR clamp ECO"), while the decisions take the LLR as above.
 The detector's decision for the LMS estimator is bit 1 when the LLR is
 negative and bit 0 otherwise.
 
@@ -1060,3 +1063,155 @@ Clock insertion at SS              at most 398 ps  half the margin of 1.1, which
                                                    against the 400 ps limit
 Power at the workload              at most 88 mW   the goal of release 1.1
 =================================  ==============  =================================================
+
+
+Release 1.4 LLR clamp ECO
+-------------------------
+
+The FEC decoder that takes ``llr_data`` codes each LLR as a sign and a 5-bit
+magnitude, so it has no code for -32. The change request of release 1.4 has
+every LLR on ``llr_data`` lie in -31 to +31: a value that saturates at -32
+leaves as -31. The LLRs inside the lanes, the decisions, the LMS update, the
+counters, ``llr_valid`` and the latency stay as in release 1.3. The change is
+made as a metal-only ECO on the final layout of release 1.3. The base layers
+and the upper metal of 1.3 are reused, and only the lower metal and its vias
+change, so the spare cells of 1.3 (see "Spare cells") take the new logic.
+
+The RTL, model and bench changes are patches (``eco/llr_clamp_rtl.patch``,
+``eco/llr_clamp_model.patch`` and ``eco/llr_clamp_tb.patch``) that the build
+applies to a copy of the frozen sources. The patched model regenerates the
+test cases in the copy, and the copy's bench reads them. ``rtl/``, ``model/``,
+``tb/`` and ``tests/cases`` stay as in release 1.3, so ``make gds`` still
+builds the 1.3 layout.
+
+Where the clamp sits
+^^^^^^^^^^^^^^^^^^^^
+
+The corner turn's output register ``llr_data`` (24 flip-flops, four 6-bit
+fields) takes each field from its word buffers, ``head_i`` and ``head_q``,
+selected by ``read_pointer`` and ``half``. The patch clamps each field in
+front of the register, so the clamp adds nothing to the port's path from the
+register to ``llr_data`` (budget 400 ps). Since -32 (``100000``) and -31
+(``100001``) differ only in the LSB, the new function changes only the data
+input of bit 0 of each field, ``llr_data[0]``, ``[6]``, ``[12]`` and ``[18]``:
+
+    ``b0' = b0 OR (b5 AND NOT b4 AND NOT b3 AND NOT b2 AND NOT b1)``
+
+where ``b5`` to ``b0`` are the selected field. Synthesis of the patched copy
+with the settings of 1.3 differs from 1.3 at exactly these four pins, which
+the ECO script finds by simulating both netlists.
+
+The test cases hold -32 often, because the LLR saturates wherever the two
+state sets part clearly:
+
+==========  ===============  ===============
+Case        LLRs on output   -32 in 1.3
+==========  ===============  ===============
+workload    11,872           2,102
+highsnr     4,032            1,985
+freeze      6,720            865
+neighbors   4,704            757
+stepmin     3,136            336
+stepmax     3,136            577
+short       1,120            217
+==========  ===============  ===============
+
+Patch and spare cells
+^^^^^^^^^^^^^^^^^^^^^
+
+No cell is added. The script (``scripts/metal_patch.py``) looks in the final
+netlist of 1.3 for the fewest nets that the new function of each changed pin
+is a function of, taking first the nets near the pin. The nets ``b5`` to
+``b1`` of the other fields' registers serve, but three of them (the bit 4
+and bit 5 nets of fields 0 and 2) are routed up to M6 and M7 in 1.3, and a
+net that is routed again must stay below V5. The script therefore takes
+nets on the lower layers alone where it can: 9, 7, 6 and 6 nets for the four
+pins, 28 in all, which include each pin's old data net. Synthesis maps the
+four functions onto the spares' gate types alone, for area, since each gate
+takes one spare:
+
+==============  =====  ======================================
+Type            Gates  Free in 1.3
+==============  =====  ======================================
+``NOR2x1``      13     120
+``INVx2``       9      120
+``NAND2x1``     8      120
+``AO22x1``      1      60
+``BUFx2``,      0      120, 60, 60
+``AOI22x1``,
+``OAI22x1``
+``SDFHx1``      0      120 (the change has no new register)
+==============  =====  ======================================
+
+Each gate takes the nearest free spare of its type to the place among the
+cells that its nets reach. The registers stand at about (209, 55) um, and the
+groups within reach are these (distance to the four registers, um):
+
+===========  ===============  ============================  ==============
+Group        Place (um)       ``[0]``, ``[6]``, ``[12]``,   Spares taken
+                              ``[18]``
+===========  ===============  ============================  ==============
+spare_7_1    (204.7, 50.1)    12.6, 4.2, 10.0, 4.7          7
+spare_8_1    (231.7, 50.1)    25.1, 23.0, 22.9, 23.0        6
+spare_7_2    (204.7, 82.1)    20.8, 31.0, 24.4, 34.5        6
+spare_6_1    (177.7, 50.1)    33.8, 31.0, 33.7, 31.2        5
+spare_8_2    (231.7, 82.1)    30.1, 38.4, 31.9, 41.2        2
+spare_7_0    (204.7, 18.1)    43.9, 33.4, 40.6, 29.9        4
+spare_8_0    (231.7, 18.1)    49.0, 40.4, 45.5, 37.5        1
+===========  ===============  ============================  ==============
+
+Two NOR2 gates in a group make the NOR2 type bind: 13 of them need seven
+groups. The script stops with an error that names the type when no free
+spare of a type lies within ``METAL_REACH`` (60 um) of a gate, and when a net
+that it must route again has wires on the kept layers.
+
+Timing of the changed paths
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The changed paths run from the word buffers' registers and ``half`` through
+the output multiplexer and the patch into the four registers. In 1.3 their
+worst setup slack at SS is 333.7 to 410.6 ps and their worst hold slack at FF
+23.4 to 46.8 ps (``scripts/changed_paths.tcl`` on release run 23's layout).
+The patch puts 5 to 7 gates of x1 drive in series with wires of up to 45 um.
+At SS each costs about 25 ps and 10 ps of wire, so the setup slack falls by
+at most about 250 ps and stays above 80 ps. A cut net can be an earlier net
+of the multiplexer than the old data net, and then a path bypasses the hold
+buffers of 1.3 that sit on the data nets. Such a path still passes at least
+three patch gates and their wires, about 40 ps at FF, which is about what
+those hold buffers gave. A hold miss that remains is mended with spare
+``BUFx2`` cells in series at the register's data pin, one net cut into two a
+buffer (about 15 ps each at FF), with the nearest free spares.
+
+Routing and masks
+^^^^^^^^^^^^^^^^^
+
+The ECO joins the spares' pins to the patch's nets in a session on the final
+DEF of 1.3 (``flow/metal_eco.tcl``), and takes the wires off every touched
+net: the 28 cut nets, the 31 new nets and the tie nets of the seven groups,
+66 nets in all (``nets_rerouted`` at most 200). Every other net is then held
+as special wiring, so the router treats its wires as fixed, and the touched
+nets are routed on M2 to M5. Their routes are spliced into the DEF of 1.3,
+whose other sections stay byte for byte (``scripts/def_splice.py``). The
+clock trunks on M6 and M7 are held like every other wire.
+
+The masks that change are M1 (the via landings on cell pins), V1, M2, V2,
+M3, V3, M4, V4 and M5. The base layers and V5 to Pad are those of 1.3, which
+the frozen check compares (``base_layers``, and ``layers`` from V5 up).
+
+ECO targets
+^^^^^^^^^^^
+
+Every limit and goal of release 1.3 holds on the changed layout, with these
+goals of its own (``signoff/mapd_metal.toml``):
+
+=================================  ==============  ============================================
+Figure                             Target          Reason
+=================================  ==============  ============================================
+Cells added, removed, moved,       0               a metal-only change
+resized
+Nets rerouted                      at most 200     66 from the patch report
+Port-register skew at SS           at most 40 ps   the goal of 1.3
+Power at the workload              at most 80.1    1.3 must draw no more than 1.2
+                                   mW and 88 mW
+Clock tree                         unchanged       no register is added
+=================================  ==============  ============================================

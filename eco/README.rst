@@ -1,15 +1,21 @@
-Functional ECO
-==============
+ECOs
+====
 
 A functional ECO changes the function of the block on its routed layout. The
 change is made to a copy of the sources, and its difference from the base is
 edited into the final database of the base layout. The RTL in ``rtl/``, the
 bench in ``tb/``, ``design.json`` and the flow's scripts stay untouched, so
-``make gds`` still builds the base layout and ``make signoff`` still signs it
-off.
+``make gds`` still builds the base layout and ``make signoff-base`` still
+signs it off. There are two kinds. The functional ECO adds cells where the
+change needs them. The metal-only ECO builds the change from the spare cells
+of the base layout and changes only the lower metal, so the base layers and
+upper masks are reused.
+
+Functional ECO
+--------------
 
 What a change supplies
-----------------------
+^^^^^^^^^^^^^^^^^^^^^^
 
 ================================  ============================================================
 Item                              Content
@@ -30,7 +36,7 @@ stand at 0 until the change sets them, so the sign-off of a change fails
 until they are set. ``cells_moved`` stays at 0 for every change.
 
 Building
---------
+^^^^^^^^
 
 Each target takes the patches, for example
 ``make change CHANGE_PATCHES="eco/NAME_rtl.patch eco/NAME_tb.patch"``, and
@@ -87,9 +93,84 @@ Where the change may spend part of the clock tree's insertion margin,
 ``CHANGE_INSERTION_BUDGET`` (in ps) sets the budget of the own clock check in
 ``make change-signoff``.
 
+Metal-only ECO
+--------------
+
+A metal-only change supplies the same patches, and a model patch where the
+reference model changes (``eco/NAME_model.patch``). The copy then holds the
+model and the test cases, which the patched model regenerates and checks, and
+the copy's bench reads them. The goals of ``signoff/mapd_metal.toml`` hold
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at
+0, and each change sets its bound on ``nets_rerouted`` from its patch report.
+
+========================  ========================================================================
+Command                   Result
+========================  ========================================================================
+``make metal``            The base layout, then the ECO on its final DEF, and the final report,
+                          layout and scan chains of the change in ``build/change/metal_final``
+``make metal-function``   Lock, design, bench, mutants and coverage of the patched copy
+``make metal-signoff``    Sign-off of the changed layout under ``METAL_CONFIG``
+                          (``signoff/mapd_metal.toml``), its hand-off views in
+                          ``build/change/metal/handoff``, the own checks and the abstract
+                          against the base layout's
+========================  ========================================================================
+
+The ECO runs in five steps, with its work in ``build/change/metal``.
+
+#. ``scripts/metal_patch.py cone`` simulates the final netlist of the base
+   and the synthesized netlist of the patched copy on 8,192 random states of
+   their registers, macros and inputs, with ``scan_en`` at 0, and lists the
+   register, macro and port pins whose function changes. For each it looks
+   for the fewest nets of the base that the new function is a function of,
+   first among the nets near the pin and those of its sibling registers, and
+   skips nets that have wires on the kept layers (``METAL_KEPT``, V5 and up)
+   where it can. It writes the new functions over these cut nets as a module
+   (``patch_logic.v``), with the combinations that never occur left free.
+#. Synthesis maps that module for area onto the gate types of the spare
+   cells alone (``mapped.v``).
+#. ``scripts/metal_patch.py bind`` gives each gate the nearest free spare of
+   its type to the place among the cells that its nets reach, and writes the
+   pin edits (``edits.txt``), the nets to route (``touched.txt``) and
+   ``patch_report.txt``. ``scripts/metal_patch.py check`` then simulates the
+   base with the edits against the patched copy's netlist on other random
+   states, and stops unless every pin agrees.
+#. ``flow/metal_eco.tcl`` reads the final DEF of the base, joins the spares'
+   pins to the patch's nets, takes the wires off every touched net, holds every
+   other net's wires as special wiring and routes the touched nets on
+   ``METAL_LAYERS`` (M2 to M5). It stops if any cell differs from the start.
+#. ``scripts/def_splice.py`` puts the new routes into the DEF of the base,
+   whose other sections stay byte for byte, and the flow's final stage writes
+   the DEF, netlist and GDS as flow variant ``metal``.
+
+The script stops with a message when the change adds a register, when a
+changed pin needs more than ten cut nets, when the patch needs a constant,
+when a spare type runs out within ``METAL_REACH`` (60 um) of a gate (the
+message names the type), and when a net that it must route again has wires
+on the kept layers. A spare flip-flop is not used by this mode. A changed
+path that misses hold is mended by hand with spare ``BUFx2`` cells, as the
+specification's plan for the change describes.
+
 Release 1.2
 -----------
 
 Release 1.2 added the sticky ``OVERRUN`` flag to release 1.1 in this way. Its
 patches and configuration are in commit 17fa9ba, which still builds it. Since
 release 1.3 the flag is part of the sources, and the base layout holds it.
+
+Release 1.4
+-----------
+
+Release 1.4 clamps the LLRs on ``llr_data`` at -31 as a metal-only ECO on the
+layout of release 1.3 (``eco/llr_clamp_rtl.patch``, ``eco/llr_clamp_model.patch``
+and ``eco/llr_clamp_tb.patch``). ``make signoff`` builds and signs it off, and
+``make release-function`` runs the patched copy's function checks.
+
+Two broken copies of the overrun logic, which the bench of release 1.3
+passes, are kept as patches to apply on top of the release patches:
+``eco/overrun_broken_core.patch`` (the core flag also cleared by the APB
+reset) and ``eco/overrun_broken_status.patch`` (the APB side's copy left set
+by the APB reset). With either, the release 1.4 bench fails, for example::
+
+    make metal-function BUILD=build/broken CHANGE_PATCHES="eco/llr_clamp_rtl.patch \
+      eco/llr_clamp_model.patch eco/llr_clamp_tb.patch eco/overrun_broken_core.patch"
+
