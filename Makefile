@@ -244,6 +244,7 @@ change-signoff: change signoff/mapd_power.toml
 # takes the nearest free spare, and the touched nets are routed on the lower
 # metal while every other wire stays as it is. No cell is added or moved.
 .PHONY: metal metal-function metal-signoff
+METAL_BAR      ?=
 METAL_CONFIG   ?= signoff/mapd_metal.toml
 METAL_NAME      = $(shell sed -n 's/^name *= *"\(.*\)"/\1/p' $(METAL_CONFIG))
 METAL_PREFIX   ?= eco_metal
@@ -263,7 +264,7 @@ METAL_EDIT_INPUTS  = $(METAL_DIR)/edits.txt $(METAL_DIR)/touched.txt $(FINAL_DIR
                      flow/metal_load.tcl scripts/def_splice.py $(METAL_DIR)/settings.txt
 METAL_FINAL_INPUTS = $(GDS_INPUTS) $(CTS_DIR)/chains.txt
 
-ifneq ($(filter metal metal-function metal-signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter metal metal-function metal-signoff metal-paths,$(MAKECMDGOALS)),)
 ifeq ($(strip $(CHANGE_PATCHES)),)
 $(error metal: no patches given, name them as CHANGE_PATCHES="eco/NAME_rtl.patch eco/NAME_tb.patch")
 endif
@@ -271,8 +272,8 @@ endif
 
 $(METAL_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "prefix=$(METAL_PREFIX) reach=$(METAL_REACH) layers=$(METAL_LAYERS) kept=$(METAL_KEPT)" | cmp -s - $@ || \
-	  echo "prefix=$(METAL_PREFIX) reach=$(METAL_REACH) layers=$(METAL_LAYERS) kept=$(METAL_KEPT)" > $@
+	@echo "prefix=$(METAL_PREFIX) reach=$(METAL_REACH) layers=$(METAL_LAYERS) kept=$(METAL_KEPT) bar=$(METAL_BAR)" | \
+	  cmp -s - $@ || echo "prefix=$(METAL_PREFIX) reach=$(METAL_REACH) layers=$(METAL_LAYERS) kept=$(METAL_KEPT) bar=$(METAL_BAR)" > $@
 
 # Changed pins, the nets of the base that feed their new function, and that function
 $(STAMPS)/metal_cone.hash: | change-synth $(FINAL_DIR)/mapd.gds $(METAL_DIR)/settings.txt
@@ -280,7 +281,7 @@ $(METAL_DIR)/patch_logic.v $(METAL_DIR)/patch_logic.sdc $(METAL_DIR)/cuts.txt $(
     $(STAMPS)/metal_cone.hash
 	python3 scripts/metal_patch.py cone --base $(FINAL_DIR)/mapd.v --new $(CHANGE_SYNTH) --def $(FINAL_DIR)/mapd.def \
 	  $(addprefix --lef ,$(METAL_LEFS)) $(addprefix --liberty ,$(SYNTH_LIBS)) --spares $(PLACE_DIR)/spares.txt \
-	  --hold scan_en=0 --ignore-port 'scan_out*' $(addprefix --held-layer ,$(METAL_KEPT)) \
+	  --hold scan_en=0 --ignore-port 'scan_out*' $(addprefix --held-layer ,$(METAL_KEPT)) $(addprefix --bar ,$(METAL_BAR)) \
 	  --logic $(METAL_DIR)/patch_logic.v --constraints $(METAL_DIR)/patch_logic.sdc --cuts $(METAL_DIR)/cuts.txt \
 	  --dont-use $(METAL_DIR)/dont_use.txt
 
@@ -343,14 +344,33 @@ METAL_OWN = SCAN_NETLIST=$(METAL_FINAL)/mapd.v SCAN_CHAINS=$(METAL_FINAL)/chains
   TARGETS_DEF=$(METAL_FINAL)/mapd.def CLOCK_DEF=$(METAL_FINAL)/mapd.def \
   CLOCK_SPEF_SS=$(METAL_DIR)/handoff/mapd_ss.spef CLOCK_SPEF_FF=$(METAL_DIR)/handoff/mapd_ff.spef \
   CLOCK_WORK=$(METAL_DIR)/own/clock_tree
+# Slack at the changed pins, on the base layout and the changed one, at SS
+# and FF with the hand-off views' parasitics; it fails below METAL_PATHS_MARGIN
+METAL_PATHS_MARGIN ?= 0
+.PHONY: metal-paths
+metal-paths:
+	@mkdir -p $(METAL_DIR)/paths
+	@sed -n 's/^pin [^ ]* \([^ ]*\) \([^ ]*\) .*/\1\/\2/p' $(METAL_DIR)/cuts.txt | sed 's/\[/\\[/g; s/\]/\\]/g' \
+	  > $(METAL_DIR)/paths/pins.txt
+	@status=0; for layout in base changed; do for corner in SS FF; do \
+	  if [ $$layout = base ]; then def=$(FINAL_DIR)/mapd.def; spef=$(BUILD)/handoff/mapd_$$(echo $$corner | tr A-Z a-z).spef; \
+	  else def=$(METAL_FINAL)/mapd.def; spef=$(METAL_DIR)/handoff/mapd_$$(echo $$corner | tr A-Z a-z).spef; fi; \
+	  PATHS_CORNER=$$corner PATHS_DEF=$$def PATHS_SPEF=$$spef PATHS_SDC=constraints/mapd_func.sdc \
+	    PATHS_PINS=$(METAL_DIR)/paths/pins.txt PATHS_MARGIN=$$([ $$layout = changed ] && echo $(METAL_PATHS_MARGIN) || echo 0) \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/changed_paths.tcl > $(METAL_DIR)/paths/$${layout}_$$corner.log 2>&1 \
+	    || status=1; \
+	  sed -n "s/^changed-paths /$$layout /p" $(METAL_DIR)/paths/$${layout}_$$corner.log; \
+	done; done; exit $$status
+
 metal-signoff: metal signoff/mapd_power.toml
 	$(METAL_SIGNOFF) -j $(NUM_CORES) --out $(BUILD)/signoff/$(METAL_NAME) $(SIGNOFF_FLAGS); command=$$?; \
 	  $(MAKE) --no-print-directory handoff $(METAL_VIEWS); views=$$?; \
 	  $(MAKE) --no-print-directory own-checks $(METAL_OWN); own=$$?; \
-	  $(MAKE) --no-print-directory $(BUILD)/handoff/mapd.lef && \
+	  $(MAKE) --no-print-directory $(BUILD)/handoff/mapd.lef $(BUILD)/handoff/mapd_ss.spef && \
 	  python3 scripts/lef_compare.py --reference $(BUILD)/handoff/mapd.lef --lef $(METAL_DIR)/handoff/mapd.lef; lef=$$?; \
-	  echo "metal-signoff: command exit $$command, hand-off exit $$views, own checks exit $$own, abstract exit $$lef"; \
-	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ] && [ $$lef -eq 0 ]
+	  $(MAKE) --no-print-directory metal-paths CHANGE_PATCHES="$(CHANGE_PATCHES)"; paths=$$?; \
+	  echo "metal-signoff: command exit $$command, hand-off exit $$views, own checks exit $$own, abstract exit $$lef, changed paths exit $$paths"; \
+	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ] && [ $$lef -eq 0 ] && [ $$paths -eq 0 ]
 
 # Sign-off
 # The command's verdict, the hand-off views with their check, and the

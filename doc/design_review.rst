@@ -421,3 +421,109 @@ nor the constraints set a limit, and their open outputs have no net for LVS
 or the structure checks to flag. The memory read paths (196 ps of
 clock-to-output at the least) and write paths keep their margins, and the
 macro-against-registers budgets hold.
+
+LLR clamp ECO review
+--------------------
+
+The plan of release 1.4 (specification, "Release 1.4 LLR clamp ECO") was read
+against the requirements of the change and the limits of release 1.3, with
+the bring-up layout of the ECO and its sign-off run (24b in the run table) at
+hand, working concrete cases through it: the changed paths' setup at SS
+through the farthest spare and their hold at FF with small timing runs, the
+``llr_data`` port budget, the tie nets, the router against the clock wires,
+equivalence and the scan chains with the spares in the netlist, the count of
+-32 in the cases and the bench patch. The ECO stage was brought up in runs
+24a and 24b before the plan was written, so that the plan could give the
+patch's size and place from its report. The review's findings changed the
+patch's mapping and binding and added the stops and the timing step below
+before the recorded runs (25 and 26). Runs are named as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Setup at SS failed on three of the four changed pins (-202.3 ps at
+       ``llr_data[6]``, -150.0 and -124.1 ps), against a plan of 80 ps or
+       more. The area mapping gave seven levels, and the binding moved the
+       gates of one path back and forth between groups, so that stages of
+       x1 drive took 83 to 104 ps over nets of up to 88 um.
+     - serious
+     - Prime implicants and a delay bound for the mapping (five levels),
+       binding by the longest path's wire and then the patch's wire, a hold
+       buffer's input as a cut net, and the plan's estimate from measured
+       stage delays. Worst changed pin +77.0 ps in run 24c.
+     - Sign-off ``slack``, ``make metal-paths``, runs 24b (fail), 24c, 25
+   * - L2
+     - Hold at FF on the changed pins held only through the long wires of
+       24b (64.3 ps at the least), and taking hold buffers' inputs as cut
+       nets takes part of that away.
+     - moderate
+     - The changed pins' hold is measured on both layouts at FF and fails
+       below 0 ps.
+     - ``make metal-paths``, sign-off ``slack`` at FF, runs 24c and 25
+   * - L3
+     - The plan's hold mending with spare buffers had no support in the
+       scripts, and a new bind can move every gate.
+     - moderate
+     - The specification states that the step is an edit of the patch's
+       logic ahead of the mapping, and what it costs. No changed pin needs
+       it in this change.
+     - Listed as open
+   * - L4
+     - The bench patch also carries the overrun checks for two broken
+       copies, which the plan did not say, and one of them rests on the
+       RTL's timing of the first status transfer.
+     - moderate
+     - The plan names both parts, the broken copies are kept as patches,
+       and the testbench's README lists the timing reliance as a known
+       limit. The fail runs are in the run record.
+     - Bench runs on the broken copies, run record 14
+   * - L5
+     - The plan named the wrong nets on M6 and M7 (they are the data nets
+       of ``llr_data[3]``, ``[5]`` and ``[13]``).
+     - minor
+     - Corrected.
+     - None needed
+   * - L6
+     - A spare type that runs out stops the script with no way to map
+       again, and the reach bounds no net's length.
+     - minor
+     - ``METAL_BAR`` maps without a type. The reach's meaning is stated.
+     - Listed as open (no run-out in this change)
+   * - L7
+     - The ECO neither read the router's violation report nor timed the
+       patch.
+     - moderate
+     - ``flow/metal_eco.tcl`` stops on any violation, and ``make signoff``
+       runs ``make metal-paths``.
+     - Runs 25 and 26
+   * - L8
+     - Clock wires run on M2 to M5 at the leaves too, and held nets lose
+       the tree's non-default spacing in the router's view.
+     - minor
+     - The specification says so. The nearest new wire to a net with the
+       rule is 5.9 um away in this change.
+     - Own clock-tree check, listed for later changes
+   * - L9
+     - Routing a touched net again takes all its wires, and other endpoints
+       on the select net lost up to 38.8 ps of setup.
+     - minor
+     - Stated in the plan. Every such endpoint keeps positive slack.
+     - Sign-off ``slack``, runs 24b and 25
+
+The ``llr_data`` port paths keep their cells and wires, and their slack moved
+by 4.0 ps at the most through coupling (241.7 ps worst at SS). The tie nets
+keep their other loads and are routed again on M2 to M4, and every input of a
+used spare joins the patch. The frozen check shows no change from V5 up and
+none in the clock tree, and the port-register skew moved by 0.006 ps.
+Equivalence and the RTL check prove all 22,682 registers and 69 outputs with
+``scan_en`` at 0, and the spare flip-flops, which the patch leaves alone,
+stay on their chains (the chain list equals that of 1.3, and the shift
+simulation passes). The table of -32 counts was recounted from the cases and
+is exact.

@@ -1079,7 +1079,12 @@ change, so the spare cells of 1.3 (see "Spare cells") take the new logic.
 
 The RTL, model and bench changes are patches (``eco/llr_clamp_rtl.patch``,
 ``eco/llr_clamp_model.patch`` and ``eco/llr_clamp_tb.patch``) that the build
-applies to a copy of the frozen sources. The patched model regenerates the
+applies to a copy of the frozen sources. The bench patch checks that no LLR
+on ``llr_data`` is -32 in any run, and it also closes two holes of the 1.3
+bench in the overrun checks: every overrun phase ends with an APB reset on the
+idle spine, which catches a core flag that the APB reset clears and an APB
+side copy that it leaves set (the testbench's README, "APB reset on the idle
+spine"). The patched model regenerates the
 test cases in the copy, and the copy's bench reads them. ``rtl/``, ``model/``,
 ``tb/`` and ``tests/cases`` stay as in release 1.3, so ``make gds`` still
 builds the 1.3 layout.
@@ -1121,66 +1126,93 @@ Patch and spare cells
 
 No cell is added. The script (``scripts/metal_patch.py``) looks in the final
 netlist of 1.3 for the fewest nets that the new function of each changed pin
-is a function of, taking first the nets near the pin. The nets ``b5`` to
-``b1`` of the other fields' registers serve, but three of them (the bit 4
-and bit 5 nets of fields 0 and 2) are routed up to M6 and M7 in 1.3, and a
-net that is routed again must stay below V5. The script therefore takes
-nets on the lower layers alone where it can: 9, 7, 6 and 6 nets for the four
-pins, 28 in all, which include each pin's old data net. Synthesis maps the
-four functions onto the spares' gate types alone, for area, since each gate
-takes one spare:
+is a function of, taking first the nets near the pin and those of its
+sibling registers. The data nets of the field's other registers serve, but
+three of them (those of ``llr_data[3]``, ``[5]`` and ``[13]``) are routed up
+to M6 and M7 in 1.3, and a net that is routed again must stay below V5. The script therefore takes nets on the lower layers alone where it can:
+9, 7, 6 and 6 nets for the four pins, 28 in all, which include each pin's old
+data net. Where a sibling's data net is the output of a hold buffer, the
+script takes the buffer's input, which carries the same function about 50 ps
+earlier at SS, since the patch's own gates give the hold delay. Each function
+is written as a sum of prime implicants, with the combinations of the cut
+nets that never occur left free (field 3, for example, is
+``b0 OR (b5 AND NOT b4 AND NOT b3 AND NOT b2 AND NOT b1)`` over the six
+registers' nets), and synthesis maps the four functions onto the spares'
+gate types alone, aiming at a 60 ps patch so that it takes the shallowest
+form:
 
-==============  =====  ======================================
-Type            Gates  Free in 1.3
-==============  =====  ======================================
-``NOR2x1``      13     120
-``INVx2``       9      120
-``NAND2x1``     8      120
-``AO22x1``      1      60
-``BUFx2``,      0      120, 60, 60
+==============  =====  =========================================
+Type            Gates  Free in 1.3, in groups that may give them
+==============  =====  =========================================
+``NAND2x1``     12     108
+``NOR2x1``      9      108
+``INVx2``       9      108
+``AO22x1``      1      54
+``BUFx2``,      0      108, 54, 54
 ``AOI22x1``,
 ``OAI22x1``
-``SDFHx1``      0      120 (the change has no new register)
-==============  =====  ======================================
+``SDFHx1``      0      108 (the change has no new register)
+==============  =====  =========================================
 
-Each gate takes the nearest free spare of its type to the place among the
-cells that its nets reach. The registers stand at about (209, 55) um, and the
-groups within reach are these (distance to the four registers, um):
+Every path of the patch is five gates deep. Six groups (spare_1_1, spare_2_1,
+spare_9_1, spare_1_4, spare_10_4 and spare_11_4) give no spares, because
+their tie nets run on M6 in 1.3 and would be routed again. Each gate first
+takes the nearest free spare of its type to the cells that it drives and the
+fixed ends of its nets, from the changed pins back to the cut nets. Gates then
+move or swap among the spares of their type while that shortens the wire of
+the longest path through the patch (ten times weighted) and the patch's wire
+in all. The registers stand at about (209, 55) um, and the groups within
+reach are these (distance to the four registers, um):
 
 ===========  ===============  ============================  ==============
 Group        Place (um)       ``[0]``, ``[6]``, ``[12]``,   Spares taken
                               ``[18]``
 ===========  ===============  ============================  ==============
-spare_7_1    (204.7, 50.1)    12.6, 4.2, 10.0, 4.7          7
-spare_8_1    (231.7, 50.1)    25.1, 23.0, 22.9, 23.0        6
-spare_7_2    (204.7, 82.1)    20.8, 31.0, 24.4, 34.5        6
-spare_6_1    (177.7, 50.1)    33.8, 31.0, 33.7, 31.2        5
-spare_8_2    (231.7, 82.1)    30.1, 38.4, 31.9, 41.2        2
-spare_7_0    (204.7, 18.1)    43.9, 33.4, 40.6, 29.9        4
-spare_8_0    (231.7, 18.1)    49.0, 40.4, 45.5, 37.5        1
+spare_7_1    (204.7, 50.1)    12.6, 4.2, 10.0, 4.7          6
+spare_8_1    (231.7, 50.1)    25.1, 23.0, 22.9, 23.0        5
+spare_7_2    (204.7, 82.1)    20.8, 31.0, 24.4, 34.5        7
+spare_6_1    (177.7, 50.1)    33.8, 31.0, 33.7, 31.2        3
+spare_8_2    (231.7, 82.1)    30.1, 38.4, 31.9, 41.2        6
+spare_7_0    (204.7, 18.1)    43.9, 33.4, 40.6, 29.9        0
+spare_8_0    (231.7, 18.1)    49.0, 40.4, 45.5, 37.5        2
+spare_9_2    (258.7, 82.1)    53.2, 58.7, 53.9, 60.5        2
 ===========  ===============  ============================  ==============
 
-Two NOR2 gates in a group make the NOR2 type bind: 13 of them need seven
-groups. The script stops with an error that names the type when no free
-spare of a type lies within ``METAL_REACH`` (60 um) of a gate, and when a net
-that it must route again has wires on the kept layers.
+The patch has 1,112 um of wire by half perimeter, 141 um of it on the longest
+path. The script stops with an error that names the type when no free spare
+of a type lies within ``METAL_REACH`` (60 um) of a gate, and when a net that
+it must route again has wires on the kept layers. ``METAL_BAR`` then maps the
+patch again without that type. The reach bounds a spare's distance from its
+gate's place, not a net's length.
 
 Timing of the changed paths
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The changed paths run from the word buffers' registers and ``half`` through
 the output multiplexer and the patch into the four registers. In 1.3 their
-worst setup slack at SS is 333.7 to 410.6 ps and their worst hold slack at FF
-23.4 to 46.8 ps (``scripts/changed_paths.tcl`` on release run 23's layout).
-The patch puts 5 to 7 gates of x1 drive in series with wires of up to 45 um.
-At SS each costs about 25 ps and 10 ps of wire, so the setup slack falls by
-at most about 250 ps and stays above 80 ps. A cut net can be an earlier net
-of the multiplexer than the old data net, and then a path bypasses the hold
-buffers of 1.3 that sit on the data nets. Such a path still passes at least
-three patch gates and their wires, about 40 ps at FF, which is about what
-those hold buffers gave. A hold miss that remains is mended with spare
+worst setup slack at SS is 345.4 to 417.8 ps and their worst hold slack at FF
+22.3 to 46.1 ps (``scripts/changed_paths.tcl`` with sign-off's parasitics of
+the 1.3 layout, run 22). The patch puts five gates of x1 drive in series, and at SS each
+costs about 20 ps and about 2 ps for each um of its wire, so a path of
+141 um loses about 380 ps against the hold buffer's 50 ps that it no longer
+passes. The plan is therefore for a setup slack of about 20 ps at the worst
+changed pin. A cut net can be an earlier net of the multiplexer than the old
+data net, and then a path leaves out the hold buffers of 1.3 on the data
+nets. Such a path still passes at least two patch gates and their wires,
+about 40 ps at FF, which is more than those hold buffers gave (22.3 ps of
+slack is the least). A hold miss that remains is mended with spare
 ``BUFx2`` cells in series at the register's data pin, one net cut into two a
-buffer (about 15 ps each at FF), with the nearest free spares.
+buffer (about 15 ps each at FF, 26.5 ps at SS), from the nearest free
+spares. The scripts do not make that step, so it is an edit of
+``patch_logic.v`` ahead of the mapping, and it costs setup at SS on the same
+pin. ``make metal-paths`` reports the setup and hold slack of every changed
+pin on both layouts at SS and FF, with the hand-off views' parasitics, and
+fails below ``METAL_PATHS_MARGIN`` (0 ps), as ``make signoff`` runs it.
+
+Routing a touched net again takes all of its wires, not only the branch to
+the spare. Other endpoints on such nets lose setup slack (the 24-pin select
+net of the multiplexer grows by about 18 um), and sign-off's slack check
+covers them.
 
 Routing and masks
 ^^^^^^^^^^^^^^^^^
@@ -1190,9 +1222,14 @@ DEF of 1.3 (``flow/metal_eco.tcl``), and takes the wires off every touched
 net: the 28 cut nets, the 31 new nets and the tie nets of the seven groups,
 66 nets in all (``nets_rerouted`` at most 200). Every other net is then held
 as special wiring, so the router treats its wires as fixed, and the touched
-nets are routed on M2 to M5. Their routes are spliced into the DEF of 1.3,
-whose other sections stay byte for byte (``scripts/def_splice.py``). The
-clock trunks on M6 and M7 are held like every other wire.
+nets are routed on M2 to M5. The ECO stops if the router leaves a violation.
+Their routes are spliced into the DEF of 1.3, whose other sections stay byte
+for byte (``scripts/def_splice.py``). Every clock wire is held like the other
+wires, the trunks on M6 and M7 and the leaf wires on M2 to M5 alike. A held
+net is special wiring to the router, which then keeps the LEF's spacing to it
+and not the double spacing of the tree's non-default rule. No new wire of
+this change lies within 5.9 um of a net with that rule, but nothing checks it
+for a later change.
 
 The masks that change are M1 (the via landings on cell pins), V1, M2, V2,
 M3, V3, M4, V4 and M5. The base layers and V5 to Pad are those of 1.3, which

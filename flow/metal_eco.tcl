@@ -131,6 +131,20 @@ detailed_route -bottom_routing_layer [lindex [split $::env(MAPD_METAL_LAYERS) -]
   -output_drc [file join $eco_dir route_drc.rpt] -verbose 1
 write_def [file join $eco_dir routed.def]
 
+# Stop on any violation that the router left
+set markers 0
+set handle [open [file join $eco_dir route_drc.rpt]]
+while {[gets $handle line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $handle
+if {$markers > 0} {
+  error "metal-eco: the router left $markers violations, listed in route_drc.rpt"
+}
+puts "metal-eco: the router left no violation"
+
 # Check that the cells stand as they did
 set changed 0
 foreach inst [$block getInsts] {

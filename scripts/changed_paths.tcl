@@ -24,6 +24,9 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 lappend libraries $platform/lib/NLDM/fakeram7_64x256.lib $platform/lib/NLDM/fakeregfile_64x64.lib
+if {![info exists ::env(PATHS_MARGIN)]} {
+  set ::env(PATHS_MARGIN) 0
+}
 foreach path [concat $lefs $libraries [list $::env(PATHS_DEF) $::env(PATHS_SPEF) $::env(PATHS_SDC) $::env(PATHS_PINS)]] {
   if {![file isfile $path] || [file size $path] == 0} {
     stop "missing or empty input $path"
@@ -46,6 +49,7 @@ read_spef $::env(PATHS_SPEF)
 # Report the worst setup and hold path into each pin
 set handle [open $::env(PATHS_PINS)]
 set count 0
+set short {}
 while {[gets $handle line] >= 0} {
   if {[string trim $line] eq "" || [string match "#*" $line]} {
     continue
@@ -62,8 +66,11 @@ while {[gets $handle line] >= 0} {
     }
     set end [lindex $ends 0]
     set start [get_full_name [get_property $end startpoint]]
-    lappend figures [format "%s %.1f ps from %s" [expr {$delay eq "max" ? "setup" : "hold"}] \
-      [expr {[get_property $end slack] * 1.0}] $start]
+    set slack [expr {[get_property $end slack] * 1.0}]
+    lappend figures [format "%s %.1f ps from %s" [expr {$delay eq "max" ? "setup" : "hold"}] $slack $start]
+    if {$slack < $::env(PATHS_MARGIN)} {
+      lappend short "$line $delay"
+    }
   }
   puts "changed-paths $corner: $line [join $figures {, }]"
   incr count
@@ -72,4 +79,8 @@ close $handle
 if {$count == 0} {
   stop "no pins given"
 }
-puts "changed-paths $corner: $count pins"
+if {[llength $short] > 0} {
+  stop "[llength $short] slacks below $::env(PATHS_MARGIN) ps: [join $short {, }]"
+}
+puts "changed-paths $corner: $count pins, every slack at least $::env(PATHS_MARGIN) ps"
+puts "changed-paths $corner: PASS"

@@ -567,6 +567,7 @@ def stage_cone(args):
     # Cells other than the spares' gate types are not to be used
     allowed = set(args.allow) or {master for group in read_spares(args.spares).values() for _, master in group["cells"]
                                   if master in functions and master not in stateful}
+    allowed = {master for master in allowed if not any(fnmatch.fnmatchcase(master, pattern) for pattern in args.bar)}
     with open(args.dont_use, "w") as handle:
         for cell in sorted(functions):
             if cell not in allowed:
@@ -684,12 +685,13 @@ def stage_bind(args):
         master = gate_master[gate]
         free = [name for name in spares.get(master, []) if name not in taken]
         if not free:
-            sys.exit(f"metal-patch: type {master} ran out: no free spare is left for gate {gate}")
+            sys.exit(f"metal-patch: type {master} ran out: no free spare is left for gate {gate}; "
+                     f"map without it with METAL_BAR={master}")
         spare = min(free, key=lambda name: math.dist(positions[name], anchor))
         if math.dist(positions[spare], anchor) > args.reach:
             sys.exit(f"metal-patch: type {master} ran out within {args.reach} um of gate {gate} at "
                      f"({anchor[0]:.1f}, {anchor[1]:.1f}); the nearest free one is "
-                     f"{math.dist(positions[spare], anchor):.1f} um away")
+                     f"{math.dist(positions[spare], anchor):.1f} um away; map without it with METAL_BAR={master}")
         place[gate] = spare
         taken.add(spare)
     print(f"metal-patch: first places give {sum(wire(net, place) for net in net_gates):.0f} um of patch wire")
@@ -808,6 +810,7 @@ def main():
     parser.add_argument("--spares", required=True)
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held during the comparison")
     parser.add_argument("--ignore-port", action="append", default=[], help="output ports that only the layout drives (scan)")
+    parser.add_argument("--bar", action="append", default=[], help="spare type that the patch may not use")
     parser.add_argument("--allow", action="append", default=[], help="cell types for the patch, else the spares' gates")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--most-pins", type=int, default=64)
