@@ -246,7 +246,7 @@ change-signoff: change signoff/mapd_power.toml
 .PHONY: metal metal-function metal-signoff
 METAL_BAR      ?=
 METAL_CONFIG   ?= signoff/mapd_metal.toml
-METAL_NAME      = $(shell sed -n 's/^name *= *"\(.*\)"/\1/p' $(METAL_CONFIG))
+METAL_NAME      = $(shell sed -n '1,/^\[/s/^name *= *"\(.*\)"/\1/p' $(METAL_CONFIG))
 METAL_PREFIX   ?= eco_metal
 METAL_REACH    ?= 60
 METAL_LAYERS   ?= M2-M5
