@@ -516,7 +516,7 @@ def main():
                 farthest, far_place = nearest, (x / dbu, y / dbu)
         say(f"  {len(groups)} spare groups, {len(layout['cell_places'])} cells, the farthest at "
             f"({far_place[0]:.1f}, {far_place[1]:.1f}) um, {farthest:.1f} um from a group")
-        row(target, limit, f"{len(groups)}, farthest cell {farthest:.1f} um",
+        row(target, limit, f"{len(groups)}, farthest cell {farthest:.1f} um, {len(used)} spares taken",
             len(groups) == arguments.spare_groups and farthest <= arguments.spare_reach)
     else:
         row(target, limit, "not measured", False)
