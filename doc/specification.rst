@@ -853,7 +853,10 @@ a reason from a report, a review or a failing test.
 The RTL has changed after freeze once, in release 1.3. It takes in the
 overrun flag of the change request of release 1.2 (see "Overrun detection"),
 unchanged in function from the patch of the release 1.2 ECO (see "Release 1.2
-overrun ECO"). The outline stayed as frozen.
+overrun ECO"). The outline stayed as frozen. Release 1.4 clamps the LLRs on
+``llr_data`` at -31 for the change request of that release, as a metal-only
+ECO whose RTL change is a patch of a copy (see "Release 1.4 LLR clamp ECO"),
+so ``rtl/`` stays as in release 1.3.
 
 Planned size
 ------------

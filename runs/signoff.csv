@@ -14,6 +14,21 @@ mapd,setup_slack_ns,0.038594
 mapd,synth_cells,73802
 mapd,timed_endpoints,96496
 mapd,wire_length_um,650275
+mapd-metal,bench_cycles,5365
+mapd-metal,bench_llrs_per_cycle,3.5
+mapd-metal,cell_area_um2,14510.2
+mapd-metal,core_area_um2,51788.2
+mapd-metal,die_area_um2,53897
+mapd-metal,excepted_endpoints,1624
+mapd-metal,exceptions,14
+mapd-metal,hold_slack_ns,0.010275
+mapd-metal,max_delays_ns,1
+mapd-metal,period_ns,1
+mapd-metal,power_mw,79.5367
+mapd-metal,setup_slack_ns,0.038594
+mapd-metal,synth_cells,73798
+mapd-metal,timed_endpoints,96496
+mapd-metal,wire_length_um,651316
 mapd-overrun,bench_cycles,5365
 mapd-overrun,bench_llrs_per_cycle,3.5
 mapd-overrun,cell_area_um2,15429
