@@ -372,6 +372,17 @@ metal-signoff: metal signoff/mapd_power.toml
 	  echo "metal-signoff: command exit $$command, hand-off exit $$views, own checks exit $$own, abstract exit $$lef, changed paths exit $$paths"; \
 	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ] && [ $$lef -eq 0 ] && [ $$paths -eq 0 ]
 
+# Picture of a metal-only change: the routed nets alone, with the cells around
+METAL_PICTURE      ?= doc/llr_clamp_eco.png
+METAL_PICTURE_AREA ?= 165 10 270 95
+.PHONY: metal-picture
+metal-picture:
+	mkdir -p $(BUILD)/picture
+	LAYOUT_DEF=$(METAL_FINAL)/mapd.def PICTURE_NETS=$(METAL_DIR)/touched.txt PICTURE_AREA="$(METAL_PICTURE_AREA)" \
+	  PICTURE=$(BUILD)/picture/metal_full.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/eco_picture.tcl
+	python3 scripts/scale_picture.py --factor 2 $(BUILD)/picture/metal_full.png $(METAL_PICTURE)
+
 # Sign-off
 # The command's verdict, the hand-off views with their check, and the
 # project's own checks all decide. The views take their reports from the

@@ -5,7 +5,71 @@ These notes are for you if you place ``mapd`` in the receiver. The block is
 one of 48 slices along the spine, one for each subcarrier and polarization,
 and each slice talks only to the spine, the FEC and its two neighbors. The
 figures below come from whole sign-off run 22 (release 1.3) and the hand-off
-views of its layout, unless a row names another run.
+views of its layout, unless a row names another run. Release 1.4 changes
+them by less than a picosecond at the ports (run 25).
+
+Release 1.4
+-----------
+
+Release 1.4 sends every LLR on ``llr_data`` in -31 to +31: an LLR that the
+detector saturates at -32 leaves as -31 (interface specification, "LLR
+output"). Release 1.3 and earlier can send -32. Nothing else changes at the
+ports, in the registers or in the latency.
+
+The change is a metal-only ECO on the layout of release 1.3. The base layers
+and every mask from V5 up (V5, M6, V6, M7, V7, M8, V8, M9, V9 and Pad) are
+those of release 1.3, and the masks M1 to M5 and V1 to V4 change. M1 changes
+only where vias land on the pins of the spare cells and of the cells whose
+nets were routed again. No cell is added, removed, moved or resized, so
+placement, fill and the clock tree are those of 1.3. The abstract's outline
+and every pin equal those of release 1.3, and the timing budgets, resets,
+bump model and neighbor connections are unchanged.
+
+Every hand-off view is regenerated from the changed layout, and each differs
+from 1.3's only where the 66 routed nets touch it:
+
+=================================================  ============================  ==============================
+Figure (sign-off and hand-off views)               1.3 (run 22)                  1.4 (run 25)
+=================================================  ============================  ==============================
+Pins, pin order, outline, abstract                 as frozen                     equal to 1.3's
+``clk_core`` mean arrival at port registers, SS    282.7 ps                      282.7 ps
+Port-register skew, worst                          16.90 ps                      16.92 ps
+Worst ``llr_*`` output setup at SS (flat view)     192.6 ps                      191.3 ps
+Timing models against flat timing                  within 4.6 ps                 within 4.6 ps
+Static IR drop, VDD                                1.29%                         1.29%
+Power at the workload                              79.52 mW                      79.54 mW
+=================================================  ============================  ==============================
+
+The change takes 31 of the 840 spare cells, in seven groups near the corner
+turn's output register at about (209, 55) um. Six groups, whose tie nets run
+on M6, give no spares to a metal-only change that keeps the masks from V5 up
+(spare_1_1, spare_2_1, spare_9_1, spare_1_4, spare_10_4 and spare_11_4).
+
+=================  ========  ========  =================================================
+Type               Taken     Left      Farthest cell from a group with one left (um)
+=================  ========  ========  =================================================
+``NAND2x1``        12        108       42.8
+``NOR2x1``         9         111       42.8
+``INVx2``          9         111       32.3
+``AO22x1``         1         59        27.0
+``BUFx2``          0         120       21.2
+``AOI22x1``        0         60        21.2
+``OAI22x1``        0         60        21.2
+``SDFHx1``         0         120       21.2
+=================  ========  ========  =================================================
+
+The picture shows the 66 routed nets alone, between the corner turn's
+registers and the spare groups in the rows at about 18, 50 and 82 um, over
+the cells from 165 to 270 um east and 10 to 95 um north. ``make
+metal-picture`` drew it from run 25's layout.
+
+.. image:: llr_clamp_eco.png
+   :width: 600
+   :alt: The routed nets of the LLR clamp between the corner turn's output register and the spare groups
+
+The taken spares count as cells of the function from release 1.4 on. The
+spare flip-flops are all still free and on their chains, so the scan chains
+and their lengths are those of release 1.3.
 
 Release 1.3
 -----------
