@@ -1,12 +1,9 @@
 # Picture of a metal-only change
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+source [file join [file dirname [info script]] platform_views.tcl]
+foreach lef [platform_lefs] {
+  read_lef $lef
 }
-read_lef $platform/lef/fakeram7_64x256.lef
-read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 
