@@ -38,6 +38,7 @@ $(STAMPS)/%.hash: FORCE
 -include tools/equiv.mk
 -include scripts/own_checks.mk
 -include scripts/handoff.mk
+-include formal/formal.mk
 
 # Build the netlist first, but let only its content count
 $(STAMPS)/outline.hash $(STAMPS)/floorplan.hash: | $(NETLIST)

@@ -197,7 +197,7 @@
  Known limits
  ------------
  
-@@ -241,11 +274,15 @@
+@@ -241,18 +274,22 @@
    the time it is set but not a fetch address. The guard between two block
    pairs' LLR reads moves LLRs by two cycles, within the specified latency and
    rate.
@@ -216,5 +216,19 @@
 +  bound for the arrival of the next status transfer, so this rests on the
 +  RTL's timing, in which that access always completes first.
  * A lane's overrun flag held at 0 survives every run (lane 0's flag, in the
-   mutant draw of the release 1.2 sign-off). No stimulus at the ports separates
-   it from the design. Lanes 0 and 1 take the I and Q blocks of the same block
+-  mutant draw of the release 1.2 sign-off). No stimulus at the ports separates
+-  it from the design. Lanes 0 and 1 take the I and Q blocks of the same block
+-  pair, which the corner turn deals in the same cycles, and they run the same
+-  schedule, so every condition that sets lane 0's flag sets lane 1's within a
+-  cycle or two, long before a corrupted LLR could leave. The same holds for
+-  lanes 2 and 3. This rests on reasoning about the schedule, and no proof was
+-  run.
++  mutant draw of the sign-off command). It is equivalent to the design, so no
++  stimulus at the ports can separate them. ``make prove-lane-flags``
++  (``formal/lane_flags``) proves by k-induction that lanes 0 and 1, and lanes
++  2 and 3, set their flags in the same cycles from the core reset on, so the
++  lane term of ``overrun_event`` is the same with lane 0's flag held at 0.
++  ``make prove-lane-flags-broken`` sees the proof fail on a copy whose lane
++  flags can differ.
+ * The bench does not check ``scan_out``, which carries chain data in the
+   netlists. The scan shift simulation covers the chains.
