@@ -111,8 +111,12 @@ Command                   Result
 ``make metal-function``   Lock, design, bench, mutants and coverage of the patched copy
 ``make metal-signoff``    Sign-off of the changed layout under ``METAL_CONFIG``
                           (``signoff/mapd_metal.toml``), its hand-off views in
-                          ``build/change/metal/handoff``, the own checks and the abstract
-                          against the base layout's
+                          ``build/change/metal/handoff``, the own checks, the abstract
+                          against the base layout's and ``make metal-paths``
+``make metal-paths``      Setup and hold slack of every changed pin on the base layout and the
+                          changed one, at SS and FF, failing below ``METAL_PATHS_MARGIN``
+``make metal-picture``    The routed nets of the change alone, over the cells around it
+                          (``METAL_PICTURE_AREA``, into ``METAL_PICTURE``)
 ========================  ========================================================================
 
 The ECO runs in five steps, with its work in ``build/change/metal``.
@@ -125,11 +129,17 @@ The ECO runs in five steps, with its work in ``build/change/metal``.
    first among the nets near the pin and those of its sibling registers, and
    skips nets that have wires on the kept layers (``METAL_KEPT``, V5 and up)
    where it can. It writes the new functions over these cut nets as a module
-   (``patch_logic.v``), with the combinations that never occur left free.
-#. Synthesis maps that module for area onto the gate types of the spare
-   cells alone (``mapped.v``).
+   (``patch_logic.v``) as prime implicants, with the combinations that never
+   occur left free. Where a candidate net is a hold buffer's output, it takes
+   the buffer's input, which carries the same function earlier.
+#. Synthesis maps that module onto the gate types of the spare cells alone
+   (``mapped.v``), for area under a 60 ps bound on the patch, which gives the
+   shallowest form.
 #. ``scripts/metal_patch.py bind`` gives each gate the nearest free spare of
-   its type to the place among the cells that its nets reach, and writes the
+   its type to the cells that it drives, from the changed pins back, and then
+   moves and swaps gates among the spares of their type while that shortens
+   the longest path's wire and then all of the patch's wire. A group whose tie
+   net runs on a kept layer gives no spares. The stage writes the
    pin edits (``edits.txt``), the nets to route (``touched.txt``) and
    ``patch_report.txt``. ``scripts/metal_patch.py check`` then simulates the
    base with the edits against the patched copy's netlist on other random
@@ -137,7 +147,8 @@ The ECO runs in five steps, with its work in ``build/change/metal``.
 #. ``flow/metal_eco.tcl`` reads the final DEF of the base, joins the spares'
    pins to the patch's nets, takes the wires off every touched net, holds every
    other net's wires as special wiring and routes the touched nets on
-   ``METAL_LAYERS`` (M2 to M5). It stops if any cell differs from the start.
+   ``METAL_LAYERS`` (M2 to M5). It stops if the router leaves a violation or
+   any cell differs from the start.
 #. ``scripts/def_splice.py`` puts the new routes into the DEF of the base,
    whose other sections stay byte for byte, and the flow's final stage writes
    the DEF, netlist and GDS as flow variant ``metal``.
@@ -146,9 +157,11 @@ The script stops with a message when the change adds a register, when a
 changed pin needs more than ten cut nets, when the patch needs a constant,
 when a spare type runs out within ``METAL_REACH`` (60 um) of a gate (the
 message names the type), and when a net that it must route again has wires
-on the kept layers. A spare flip-flop is not used by this mode. A changed
-path that misses hold is mended by hand with spare ``BUFx2`` cells, as the
-specification's plan for the change describes.
+on the kept layers. ``METAL_BAR`` maps the patch again without a type that
+ran out. A spare flip-flop is not used by this mode. A changed path that
+misses hold is mended by an edit of ``patch_logic.v`` that puts spare
+``BUFx2`` cells in series, as the specification's plan for the change
+describes, and the scripts do not make that step.
 
 Release 1.2
 -----------
