@@ -83,6 +83,18 @@ Run    Record                          Commit     Stage reached    WNS (ps)  TNS
 22     ``13_release_1_3.rst``          49be18c    GDS, sign-off    +38.6     0         +10.3    0         0      53,897
 23     ``13_release_1_3.rst``          bb3f1e3    GDS, release     +38.6     0         +10.3    0         0      53,897
                                                   sign-off
+24a    ``14_release_1_4.rst``          scratch    metal ECO,       n/a       n/a       n/a      0         n/a    53,897
+                                                  frozen, equiv
+24b    ``14_release_1_4.rst``          scratch    metal ECO,       -202.3    -476.3    +10.3    0         0      53,897
+                                                  sign-off
+24c    ``14_release_1_4.rst``          scratch    metal ECO,       +38.6     0         +10.3    0         n/a    53,897
+                                                  sign-off slack
+25     ``14_release_1_4.rst``          9dd9666    metal ECO,       +38.6     0         +10.3    0         0      53,897
+                                                  sign-off
+26     ``14_release_1_4.rst``          b13c15d    ECO, release     +38.6     0         +10.3    0         0      53,897
+                                                  sign-off
+27     ``14_release_1_4.rst``          b1c8c88    ECO, release     +38.6     0         +10.3    0         0      53,897
+                                                  sign-off
 =====  ==============================  =========  ===============  ========  ========  =======  ========  =====  ==========
 
 Run 2's slack is the synthesis tool's own path report with ideal clocks and no
@@ -131,3 +143,12 @@ hold buffer count and insertion delay. Run 21 is the whole sign-off run of
 trial 21j's layout, which failed the own clock tree check, and run 22 the
 whole sign-off run of release 1.3 whose figures ``runs/signoff.csv`` holds
 under ``mapd``, and run 23 its release run from a clean clone.
+
+Runs 24a to 24c are the bring-up runs of the metal-only ECO of release 1.4 on
+the final layout of release 1.3, each with the working tree of its time, and
+judged by the sign-off command's checks that the row names (24b a whole run
+without ``--record``). Overflow is the ECO router's. Run 25 is the whole
+sign-off run of release 1.4 whose figures ``runs/signoff.csv`` holds under
+``mapd-metal``, and runs 26 and 27 its release runs from clean clones, the
+second at the commit that adds the lane flag proof and the last scripts.
+
