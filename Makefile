@@ -133,7 +133,7 @@ doc/layout.png: $(PICTURE_DEF) $(STAMPS)/picture.hash
 	python3 scripts/scale_picture.py $(BUILD)/picture/layout_full.png $@
 
 # IR drop map from sign-off's voltages
-IR_RESULTS ?= $(BUILD)/signoff/mapd/ir
+IR_RESULTS ?= $(BUILD)/signoff/mapd-fast/ir
 MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 ir-map: doc/ir_map.png
 doc/ir_map.png: $(IR_RESULTS)/VDD.voltage.csv $(IR_RESULTS)/VSS.voltage.csv scripts/ir_map.py scripts/indexed_png.py
@@ -374,7 +374,7 @@ metal-signoff: metal signoff/mapd_power.toml
 	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ] && [ $$lef -eq 0 ] && [ $$paths -eq 0 ]
 
 # Picture of a metal-only change: the routed nets alone, with the cells around
-METAL_PICTURE      ?= doc/llr_clamp_eco.png
+METAL_PICTURE      ?= $(BUILD)/picture/metal_eco.png
 METAL_PICTURE_AREA ?= 165 10 270 95
 .PHONY: metal-picture
 metal-picture:
@@ -385,31 +385,21 @@ metal-picture:
 	python3 scripts/scale_picture.py --factor 2 $(BUILD)/picture/metal_full.png $(METAL_PICTURE)
 
 # Sign-off
-# The command's verdict, the hand-off views with their check, and the
-# project's own checks all decide. The views take their reports from the
-# sign-off run, and the clock tree check reads their parasitics. SIGNOFF_FLAGS
-# takes --record for a run whose figures are to be kept, or --release.
-# Release 1.4 is the LLR clamp, a metal-only ECO on the layout of release 1.3,
-# and signoff-base signs off that base layout as release 1.3.
-SIGNOFF_FLAGS ?=
-RELEASE_PATCHES = eco/llr_clamp_rtl.patch eco/llr_clamp_model.patch eco/llr_clamp_tb.patch
-.PHONY: signoff-base
-signoff:
-	@$(MAKE) --no-print-directory metal-signoff CHANGE_PATCHES="$(RELEASE_PATCHES)" METAL_PREFIX=eco_llr \
-	  METAL_CONFIG=signoff/mapd_metal.toml NUM_CORES=$(NUM_CORES) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
-
-# Lock, design, bench, mutants and coverage of the release's patched copy
-.PHONY: release-function
-release-function:
-	@$(MAKE) --no-print-directory metal-function CHANGE_PATCHES="$(RELEASE_PATCHES)" METAL_CONFIG=signoff/mapd_metal.toml \
-	  NUM_CORES=$(NUM_CORES)
-
-signoff-base: gds signoff/mapd_power.toml
-	signoff run signoff/mapd.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); command=$$?; \
+# The command's verdict, the hand-off views with their check, the project's
+# own checks and the abstract's pins and outline against release 1.4's record
+# all decide. The views take their reports from the sign-off run, and the
+# clock tree check reads their parasitics. SIGNOFF_FLAGS takes --record for a
+# run whose figures are to be kept, or --release.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_CONFIG  := signoff/mapd_fast.toml
+ABSTRACT_RECORD := flow/abstract_1_4.txt
+signoff: gds signoff/mapd_power.toml
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(BUILD)/signoff/mapd-fast $(SIGNOFF_FLAGS); command=$$?; \
 	  $(MAKE) --no-print-directory handoff; views=$$?; \
 	  $(MAKE) --no-print-directory own-checks; own=$$?; \
-	  echo "signoff-base: command exit $$command, hand-off exit $$views, own checks exit $$own"; \
-	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ]
+	  python3 scripts/lef_compare.py --reference $(ABSTRACT_RECORD) --lef $(BUILD)/handoff/mapd.lef; lef=$$?; \
+	  echo "signoff: command exit $$command, hand-off exit $$views, own checks exit $$own, abstract exit $$lef"; \
+	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ] && [ $$lef -eq 0 ]
 
 # Hold buffers of the final layout by class, at FF with the hand-off parasitics
 HOLD_DEF  ?= $(FINAL_DIR)/mapd.def
@@ -419,9 +409,10 @@ HOLD_WORK ?= $(BUILD)/hold
 hold-classes:
 	python3 scripts/hold_classes.py --def $(HOLD_DEF) --spef $(HOLD_SPEF) --work $(HOLD_WORK) --table $(HOLD_WORK)/table.rst
 
-# Pins and outline of the hand-off abstract against those of an earlier release
+# Pins and outline of the hand-off abstract against those of an earlier
+# release, given as its abstract or as a record of one (release 1.4's by default)
+LEF_REFERENCE ?= $(ABSTRACT_RECORD)
 compare-lef:
-	@test -n "$(LEF_REFERENCE)" || (echo "compare-lef: name the earlier abstract as LEF_REFERENCE=FILE"; exit 1)
 	python3 scripts/lef_compare.py --reference $(LEF_REFERENCE) --lef $(BUILD)/handoff/mapd.lef
 
 # Share of cycles in which each clock gate is open at the workload

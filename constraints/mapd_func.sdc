@@ -1,7 +1,7 @@
 # MAPD functional mode
 
 # Clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period 909 [get_ports clk_core]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core pclk}]
@@ -72,8 +72,8 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 # Clock crossings
 # Bound each crossing to one clk_core period, so that a held word settles well before its
 # request has passed the two-stage synchronizer on the other side.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 # Drop hold on the crossings, because the clocks are asynchronous and no edge pairs them.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
@@ -85,6 +85,6 @@ set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 set_input_delay {*}$apb_outside 0 [get_ports rst_apb_n]
 # Bound the reset pins to one clk_core period, because they are asynchronous at the pin and
 # reach only the first stage of their synchronizers.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
 # Drop hold on the reset pins, as they have no clock to pair an edge with.
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]

@@ -52,8 +52,8 @@ set_output_delay {*}$apb_outside -min 0 [get_ports $apb_out]
 # Clock crossings
 # Bound each crossing to one functional clk_core period, the same bound as in mapd_func.sdc,
 # because the clocks stay asynchronous while the chains shift.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 # Drop hold on the crossings, because no edge pairs the two clocks.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
@@ -61,6 +61,6 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # Asynchronous resets
 # Bound the reset pins as in mapd_func.sdc, because they are asynchronous at the pin and
 # reach only the first stage of their synchronizers.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
 # Drop hold on the reset pins, as they have no clock to pair an edge with.
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]

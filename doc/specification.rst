@@ -855,8 +855,11 @@ overrun flag of the change request of release 1.2 (see "Overrun detection"),
 unchanged in function from the patch of the release 1.2 ECO (see "Release 1.2
 overrun ECO"). The outline stayed as frozen. Release 1.4 clamps the LLRs on
 ``llr_data`` at -31 for the change request of that release, as a metal-only
-ECO whose RTL change is a patch of a copy (see "Release 1.4 LLR clamp ECO"),
-so ``rtl/`` stays as in release 1.3.
+ECO whose RTL change was a patch of a copy (see "Release 1.4 LLR clamp ECO").
+Release 2.0 takes that clamp into the sources, unchanged in function, and
+its bench and test cases with it, so ``rtl/``, ``model/``, ``tb/`` and
+``tests/cases`` hold the function of release 1.4. The outline and pins stay
+those of release 1.4 at the faster clock (see "Speed grade 1.1 GHz").
 
 Planned size
 ------------
@@ -1080,17 +1083,18 @@ made as a metal-only ECO on the final layout of release 1.3. The base layers
 and the upper metal of 1.3 are reused, and only the lower metal and its vias
 change, so the spare cells of 1.3 (see "Spare cells") take the new logic.
 
-The RTL, model and bench changes are patches (``eco/llr_clamp_rtl.patch``,
+The RTL, model and bench changes were patches (``eco/llr_clamp_rtl.patch``,
 ``eco/llr_clamp_model.patch`` and ``eco/llr_clamp_tb.patch``) that the build
-applies to a copy of the frozen sources. The bench patch checks that no LLR
+applied to a copy of the frozen sources. Release 2.0 folds them into the
+sources, and release 1.4 builds from its own commit. The bench patch checks that no LLR
 on ``llr_data`` is -32 in any run, and it also closes two holes of the 1.3
 bench in the overrun checks: every overrun phase ends with an APB reset on the
 idle spine, which catches a core flag that the APB reset clears and an APB
 side copy that it leaves set (the testbench's README, "APB reset on the idle
 spine"). The patched model regenerates the
 test cases in the copy, and the copy's bench reads them. ``rtl/``, ``model/``,
-``tb/`` and ``tests/cases`` stay as in release 1.3, so ``make gds`` still
-builds the 1.3 layout.
+``tb/`` and ``tests/cases`` stayed as in release 1.3, so ``make gds`` built
+the 1.3 layout in that release.
 
 Where the clamp sits
 ^^^^^^^^^^^^^^^^^^^^

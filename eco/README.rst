@@ -5,8 +5,10 @@ A functional ECO changes the function of the block on its routed layout. The
 change is made to a copy of the sources, and its difference from the base is
 edited into the final database of the base layout. The RTL in ``rtl/``, the
 bench in ``tb/``, ``design.json`` and the flow's scripts stay untouched, so
-``make gds`` still builds the base layout and ``make signoff-base`` still
-signs it off. There are two kinds. The functional ECO adds cells where the
+``make gds`` still builds the base layout and ``make signoff`` still
+signs it off. The base layout is that of the head, release 2.0 at 909 ps
+since that release, and the change's sign-off runs under the limits of the
+1.1 GHz grade. There are two kinds. The functional ECO adds cells where the
 change needs them. The metal-only ECO builds the change from the spare cells
 of the base layout and changes only the lower metal, so the base layers and
 upper masks are reused.
@@ -173,17 +175,15 @@ release 1.3 the flag is part of the sources, and the base layout holds it.
 Release 1.4
 -----------
 
-Release 1.4 clamps the LLRs on ``llr_data`` at -31 as a metal-only ECO on the
-layout of release 1.3 (``eco/llr_clamp_rtl.patch``, ``eco/llr_clamp_model.patch``
-and ``eco/llr_clamp_tb.patch``). ``make signoff`` builds and signs it off, and
-``make release-function`` runs the patched copy's function checks.
+Release 1.4 clamped the LLRs on ``llr_data`` at -31 as a metal-only ECO on
+the layout of release 1.3, with an RTL, a model and a bench patch. Its
+patches and configuration are in commit b1c8c88, where ``make signoff``
+builds and signs it off. Since release 2.0 the clamp is part of the sources.
 
 Two broken copies of the overrun logic, which the bench of release 1.3
-passes, are kept as patches to apply on top of the release patches:
-``eco/overrun_broken_core.patch`` (the core flag also cleared by the APB
-reset) and ``eco/overrun_broken_status.patch`` (the APB side's copy left set
-by the APB reset). With either, the release 1.4 bench fails, for example::
+passes, are kept as patches: ``eco/overrun_broken_core.patch`` (the core flag
+also cleared by the APB reset) and ``eco/overrun_broken_status.patch`` (the
+APB side's copy left set by the APB reset). With either, the bench of
+release 1.4, the locked bench since, fails, for example::
 
-    make metal-function BUILD=build/broken CHANGE_PATCHES="eco/llr_clamp_rtl.patch \
-      eco/llr_clamp_model.patch eco/llr_clamp_tb.patch eco/overrun_broken_core.patch"
-
+    make change-function BUILD=build/broken CHANGE_PATCHES=eco/overrun_broken_core.patch

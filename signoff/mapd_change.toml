@@ -1,6 +1,6 @@
 # Sign-off of a functional ECO on the base layout
 name = "mapd-change"
-include = ["signoff/mapd.limits.toml", "signoff/mapd_power.toml"]
+include = ["signoff/mapd_fast.limits.toml", "signoff/mapd_power.toml"]
 design = "$build/change/src/design.json"
 
 # Build folder, which the Makefile gives as -D build=$(BUILD)
@@ -96,7 +96,7 @@ reason = "status and counters held stable while their request is up, captured un
 
 # Power at the workload
 # The clocks of the register banks are gated since release 1.1, which drew
-# 80.0 mW against 96.2 mW in release 1.0.
+# 80.0 mW against 96.2 mW in release 1.0; release 2.0 runs at 1.1 GHz.
 [[goal]]
 figure = "power_mw"
 max = 88

@@ -20,6 +20,10 @@ module mapd_tb;
   localparam real PCLK_PERIOD_NS = 5.0;
   localparam int OVERRUN_READ_EDGES = 16;
 
+  // LLR fields on llr_data keep to -31 to +31, so -32 never leaves
+  localparam logic [5:0] LLR_EXCLUDED = 6'b100000;
+  localparam logic [5:0] LLR_LOWEST = 6'b100001;
+
   // Bench limits
   localparam int MAX_INPUT_LINES = 1 << 14;
   localparam int MAX_OUTPUT_LINES = 1 << 14;
@@ -218,6 +222,7 @@ module mapd_tb;
   int rule_peak;
   bit x_check_core;
   bit core_outputs_judged;
+  int llr_lowest_fields;
 
   // Core ready as read through STATUS
   int status_ready_cycle;
@@ -789,6 +794,7 @@ module mapd_tb;
     bit send_junk;
     bit want;
     int line_back;
+    int excluded_field;
     logic [23:0] expected_llr;
 
     core_cycle = core_cycle + 1;
@@ -916,6 +922,18 @@ module mapd_tb;
         fail($sformatf("cycle %0d: llr_valid while the core is in reset", sampled));
       if (accepted_cycles == 0)
         fail($sformatf("cycle %0d: llr_valid before any accepted spine cycle", sampled));
+
+      // Check the range of every field, in overrun phases too
+      excluded_field = -1;
+      for (int k = 0; k < 4; k++) begin
+        if (llr_data[6 * k +: 6] === LLR_EXCLUDED)
+          excluded_field = k;
+        if (llr_data[6 * k +: 6] === LLR_LOWEST)
+          llr_lowest_fields++;
+      end
+      if (excluded_field >= 0)
+        fail($sformatf("cycle %0d: LLR line %0d of case %s holds -32 in field %0d, llr_data %06h", sampled,
+                       out_index, case_name, excluded_field, llr_data));
       if (llr_deferred) begin
 
         // Keep the line for the STATUS reads to judge
@@ -2050,6 +2068,31 @@ module mapd_tb;
     wait_core_ready("core ready after the overrun");
   endtask
 
+  // APB reset once the spine has stopped, so that no new loss can set a cleared core flag again. The first access
+  // reads STATUS, which is still the reset value when the status transfer has not arrived yet.
+  task automatic apb_reset_on_idle_spine();
+    logic [31:0] status;
+    int elapsed;
+    int start;
+    note($sformatf("APB reset with the spine idle, OVERRUN read as %0d before it", overrun_seen));
+    pulse_apb_reset(RESET_MINIMUM_NS);
+    read_after_apb_reset(ADDRESS_STATUS, "after the APB reset on the idle spine", status);
+    note($sformatf("STATUS 0x%08h in the first access after the APB reset", status));
+    poll_status(STATUS_CORE_READY, STATUS_CORE_READY, OVERRUN_RELOAD_EDGES * int'(PCLK_PERIOD_NS / period_ns),
+                "CORE_READY after the APB reset on the idle spine", elapsed);
+
+    // Read on over two status transfers, because the first one can carry a word that the core held from before
+    // the APB reset
+    start = core_cycle;
+    while (core_cycle - start < 2 * OVERRUN_READ_EDGES * int'(PCLK_PERIOD_NS / period_ns)) begin
+      read_status(status);
+      if (overrun_seen && status[2] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h after the APB reset on the idle spine, the core lost OVERRUN", status));
+    end
+    note($sformatf("CORE_READY read again %0d cycles after the first access, then OVERRUN %0d for %0d cycles",
+                   elapsed, status[2], core_cycle - start));
+  endtask
+
   task automatic test_overrun_sustained();
     logic [31:0] status;
     int start;
@@ -2088,6 +2131,7 @@ module mapd_tb;
                    core_cycle - overrun_read_cycle, out_index));
     wait_core(QUIET_CYCLES);
     read_status(status);
+    apb_reset_on_idle_spine();
 
     // Core reset, then case short at line rate
     clear_overrun("short");
@@ -2125,6 +2169,7 @@ module mapd_tb;
       note($sformatf("burst set OVERRUN, read %0d cycles after the stream began, %0d LLR lines compared before it",
                      overrun_read_cycle - stream_origin, judged_lines));
     end
+    apb_reset_on_idle_spine();
     clear_overrun("short");
     run_stream(PATTERN_LINE_RATE, case_input_lines, "short after the burst");
     drain("short after the burst");
@@ -2201,6 +2246,7 @@ module mapd_tb;
     first_accept_offset = -1;
     x_check_core = 1'b0;
     core_outputs_judged = 1'b0;
+    llr_lowest_fields = 0;
     status_ready_cycle = -1;
     discards_seen = 0;
     core_release_time = 0.0;
@@ -2275,6 +2321,7 @@ module mapd_tb;
     if (overrun_mode != "none")
       check_overrun_clear("at the end of the overrun phase");
 
+    note($sformatf("%0d LLR fields left at -31 and none at -32", llr_lowest_fields));
     if (!failed) begin
       $display("FIGURE cycles %0d", core_cycle);
       $display("BENCH PASS");

@@ -1,4 +1,5 @@
-include = ["signoff/mapd.limits.toml", "signoff/mapd_power.toml"]
+name = "mapd-fast"
+include = ["signoff/mapd_fast.limits.toml", "signoff/mapd_power.toml"]
 design = "design.json"
 
 [files]
@@ -25,7 +26,8 @@ model = ["sim/fakeregfile_64x64.v"]
 # Scan ports in functional mode
 # The specification budgets the scan ports only in shift. In func they carry
 # no data, but the chain ends are still real paths, so they get the shift
-# mode's share of the period of their chain's clock.
+# mode's share of the 1.0 GHz period of their chain's clock, kept at 909 ps
+# like the other port budgets.
 [[timing.port]]
 name = "scan_in[15]"
 modes = ["func"]
@@ -89,17 +91,10 @@ from = ["u_regs.status_held"]
 reason = "status and counters held stable while their request is up, captured under the synchronized request"
 
 # Power at the workload
-# The clocks of the register banks are gated since release 1.1, which drew
-# 80.0 mW against 96.2 mW in release 1.0.
+# The block's budget since release 1.1; release 1.4 drew 79.5 mW at 1.0 GHz.
 [[goal]]
 figure = "power_mw"
 max = 88
-
-# Release 1.3 takes out most hold buffers and must not draw more than
-# release 1.2 (80.1 mW) with its spare cells.
-[[goal]]
-figure = "power_mw"
-max = 80.1
 
 # Port registers against the mean clock arrival
 # The specification holds them to 40 ps at SS, inside the 50 ps limit, so
