@@ -9,7 +9,7 @@ SYNTH_THREADS ?= 4
 
 # Libraries of the slow corner, memories last
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
-# SLVT is offered too, and the leakage price keeps it to the latest paths (about 1% of cells).
+# SLVT is offered too, and the leakage price keeps it to the latest paths (5% of cells at 909 ps).
 SYNTH_VTS ?= LVT RVT SLVT
 asap7_slow = $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
              $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
@@ -23,12 +23,14 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VTS),$(call asap7_slow,$(vt))) $(MACRO_LIBS)
 # DFFHQx4 has no scan twin, SDF* come in with the scan swap, and the rest are the platform's list.
 SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
 SYNTH_LEAK_PRICE ?= 0.04
+# Aim at 92% of the period, so that the lanes' paths leave synthesis with the margin that placement spends.
+SYNTH_AIM ?= 0.92
 
 # Synthesis and the reference read one copy of the RTL, which others may edit meanwhile.
 SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 
 SYNTH_ENV = SYNTH_DIR=$(SYNTH_DIR) SYNTH_LANES=$(LANES) SYNTH_SDC=$(SYNTH_SDC) \
-            SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+            SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_AIM=$(SYNTH_AIM) \
             SYNTH_RTL="$(SYNTH_RTL)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
 
 .PHONY: synth
@@ -37,8 +39,8 @@ synth: $(SYNTH_DIR)/mapd.v
 # Rebuild when the settings change
 $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "LANES=$(LANES) VTS=$(SYNTH_VTS) LEAK=$(SYNTH_LEAK_PRICE) DONT_USE=$(SYNTH_DONT_USE)" | cmp -s - $@ || \
-	    echo "LANES=$(LANES) VTS=$(SYNTH_VTS) LEAK=$(SYNTH_LEAK_PRICE) DONT_USE=$(SYNTH_DONT_USE)" > $@
+	@echo "LANES=$(LANES) VTS=$(SYNTH_VTS) LEAK=$(SYNTH_LEAK_PRICE) AIM=$(SYNTH_AIM) DONT_USE=$(SYNTH_DONT_USE)" | cmp -s - $@ || \
+	    echo "LANES=$(LANES) VTS=$(SYNTH_VTS) LEAK=$(SYNTH_LEAK_PRICE) AIM=$(SYNTH_AIM) DONT_USE=$(SYNTH_DONT_USE)" > $@
 
 # Redo synthesis when the content of its inputs changes, not their dates
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk $(SYNTH_DIR)/settings.txt

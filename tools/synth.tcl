@@ -20,8 +20,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Count SLVT cells as dearer, so that they go only where timing needs them
-set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+# Count SLVT cells as dearer, so that they go only where timing needs them, and aim below the period
+set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE) aim $::env(SYNTH_AIM)]
 
 # Keep the modules so that every cell name starts with its unit
 set_keep_hierarchy -all -across
