@@ -1259,3 +1259,263 @@ Power at the workload              at most 80.1    1.3 must draw no more than 1.
                                    mW and 88 mW
 Clock tree                         unchanged       no register is added
 =================================  ==============  ============================================
+
+Speed grade 1.1 GHz
+-------------------
+
+Release 2.0 is the same block, with the function of release 1.4, closed at
+1.1 GHz at SS (``clk_core`` at 909 ps, 30 ps setup and 8 ps hold
+uncertainty), in the outline and with the pins of release 1.4, so that it
+takes the same place on the spine. The port budgets keep their absolute
+values (``spine_*`` 450 ps, ``*_dec_in*`` and ``*_dec_out*`` 550 ps,
+``llr_*`` 400 ps, APB 2.5 ns), so every path inside the block loses the full
+91 ps, and a crossing is bounded by 909 ps. Scan shift stays at 10 ns. The
+1.0 GHz releases keep their own limits and build from their commits.
+
+Starting point
+^^^^^^^^^^^^^^
+
+The final layout of release 1.4 was timed with the constraints at 909 ps by
+sign-off's timing group alone (a scratch configuration on the 1.4 DEF, its
+own extraction, one corner a session), and the endpoints sorted by class with
+``scripts/path_classes.py --failing``. Setup at SS fails at 363 of 48,163
+endpoints, by -52.4 ps at worst and -6.15 ns in all. Hold at SS and FF and
+the ``shift`` mode pass, with hold at FF as in 1.4 (+10.3 ps). Every class
+that fails at SS, and the classes that a faster clock brings near, are:
+
+===============================  =========  =======  ========  ==========================================
+Class at SS, 909 ps              Endpoints  Failing  Worst     Worst path
+                                                     (ps)
+===============================  =========  =======  ========  ==========================================
+Backward ACS recursion           719        115      -52.4     ``state_metrics[96]`` to ``[75]``, lane 2
+Backward branch metric           1,023      74       -45.6     ``backward_word_head[32]`` to
+                                                               ``metrics[90]``, lane 0
+Forward ACS recursion            614        55       -42.3     ``state_metrics[105]`` to ``[119]``, lane 2
+Forward branch metric            1,022      70       -34.6     ``forward_table[24]`` to ``metrics[14]``,
+                                                               lane 2
+Forward metric to ACS            343        48       -32.0     ``metrics[91]`` to ``state_metrics[95]``,
+                                                               lane 3
+Corner turn to ``llr_data``      24         1        -14.0     ``half`` to ``llr_data[12]``
+register
+Decisions in                     10         0        +34.0     ``left_dec_in_valid``
+Memory inputs                    1,888      0        +46.9     ``blocks_arrived[1]`` to the register
+                                                               file's ``raddr_in[2]``, lane 2
+Canceller and slicer             3,028      0        +58.9     ``sample[1].low[8]`` to ``cancelled[6]``
+Decisions out                    10         0        +118.3    ``right_dec_out[3]``
+``llr_*`` outputs                25         0        +148.7
+Spine inputs                     42         0        +149.8
+Table word to the lanes          1,024      0        +324.0
+Alpha word to the LLR unit       14         0        +638.0
+Crossings at 909 ps              404        0        +681.5    ``config_held`` to ``seed_ici``
+===============================  =========  =======  ========  ==========================================
+
+All misses lie in the lanes' trellis logic, except one ``llr_data`` bit
+behind the LLR clamp's spare gates. The run record "Release 2.0" keeps the
+whole table at SS and FF.
+
+Stage and wire delays
+^^^^^^^^^^^^^^^^^^^^^
+
+The worst pair of the backward ACS recursion, as routed in release 1.4,
+shows what a lane's path is made of at SS:
+
+==========================================  ============
+Part                                        Delay (ps)
+==========================================  ============
+Launch clock (latest leaf)                  304.0
+Clock to output, ``SDFHx1`` LVT, 6.0 fF     99.2
+17 stages of logic with their wires         798.4
+(2 LVT, 15 RVT, four ``FAx1`` carries)
+Capture clock, early                        267.9
+Reconvergence credit                        31.0
+Setup time                                  28.7
+Slack at 909 ps                             -52.4
+==========================================  ============
+
+The logic takes 47.0 ps a stage with its wire. With the 30 ps uncertainty
+and the clocks as they are, the 17 stages have 909 - 30 - 28.7 - 99.2 -
+(304.0 - 267.9 - 31.0) = 746 ps, 43.9 ps a stage. The kit's Liberty at SS,
+at the middle of its tables, gives the same cell in LVT 19 to 23% faster than
+in RVT (``NAND2x1`` 34.5 against 27.9 ps, ``XOR2x1`` 44.7 against 34.3 ps)
+and in SLVT 31 to 38% faster. The wire is about a fifth of a stage here, so
+LVT takes about 15% off a stage and SLVT about 28%. The 15 RVT stages take
+698.3 ps: all of them in LVT save 106 ps and close the pair with 54 ps to
+spare, and the eight slowest alone (498.4 ps, the carries and the wide
+AND-OR gates) save 76 ps and leave 23 ps. SLVT is needed only where LVT
+leaves a pair short. The LLR clamp's plan assumed 35 ps a stage, which is
+not used here: its spare gates were x1 cells with long wires and met 70 to
+107 ps.
+
+The ``llr_data`` miss runs from ``half`` through the word multiplexer
+(320.3 ps of logic) and the clamp's five spare gates (204.4 ps, 40.9 ps a
+gate with the wires to the groups, 81.9 ps for the last gate into 10.3 fF),
+and the register's setup time grows to 63.0 ps at a 171 ps slew.
+
+Fix by class
+^^^^^^^^^^^^
+
+Lanes' trellis logic.
+    Synthesis runs with the constraints at 909 ps and aims at 92% of the
+    period (836 ps) by its layout estimate, with LVT, RVT and SLVT offered
+    and SLVT priced by its leakage as before. Placement and the tree repair
+    then size cells and swap their threshold voltage on failing paths, and the
+    ECO on the routed layout mends what routing takes. Synthesis at 909 ps
+    with that aim gives 74,678 cells, 84.7% RVT, 10.3% LVT and 5.0% SLVT, at
+    0.3% more area than at 1.0 GHz (20,500 against 20,436 um2), and estimates
+    41 ps to spare. Repair adds threshold swaps on top. The plan expects at
+    most 10% SLVT in the final netlist, inside the 32% limit, and no RTL
+    change: the worst miss is 7% of its pair's logic delay, and LVT takes
+    15% off every stage.
+
+``llr_data`` register.
+    The clamp is part of the RTL from release 2.0, in front of the register as
+    in release 1.4, and synthesis builds it with the word multiplexer. Only
+    bit 0 of each field changes, by one AND of the five upper bits and one OR,
+    so it takes one or two stages in place of five spare gates. The RTL keeps
+    the clamp's function form; it changes only if a report of the layout
+    shows the clamp on a failing path.
+
+Ports.
+    Each port register stands by its pin, as before. The decision inputs have
+    about 260 ps inside the block (909 - 550 ps of budget, less the
+    uncertainty, the setup time and the capture register's early arrival
+    against the mean), and the worst used 224 ps in 1.4, of which 142 ps were
+    hold delay: the input buffer ``HB1xp67`` (97.3 ps) and a hold buffer
+    (44.9 ps). At FF the same input holds with +22.7 ps. Setup repair sizes
+    these buffers at 909 ps, and hold is mended with the smallest delay that
+    meets it. The decision outputs (+118.3 ps), ``llr_*``, the spine and the
+    APB keep their structure. The decisions keep their fixed latency of 3
+    cycles, since no register is added.
+
+Memory inputs.
+    The worst memory input at SS passes through two hold buffers (102.0 ps,
+    ``hold7133`` and ``hold7134``), which the memory's clock lead, judged at
+    SS, left on it. At FF the memory of the worst hold case,
+    ``u_lane[3].lane.u_alpha``, is clocked 18.0 ps after its register
+    (182.9 against 164.9 ps), despite a lead of 30 ps at SS, because the
+    memory hangs on an ``ICGx8DC`` gate and its registers on leaf buffers,
+    whose delays at FF are not the same share of those at SS. The lead is
+    therefore set for each memory from its own inputs at FF (below), which
+    takes most of the memory inputs' hold buffers out of their setup paths.
+
+Crossings.
+    The crossings keep their handshakes and pass at 909 ps with 681.5 ps to
+    spare, so they need nothing.
+
+Clock tree and memory lead
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree stays as in release 1.3: LVT buffers from ``BUFx4`` up with a
+``BUFx24`` root, clusters of at most 24 sinks within 20 um, a 48 ps slew
+aim, the evening step, and the memory clock gates raised to ``ICGx8DC``.
+Its targets at 909 ps are those of "Clock tree": insertion at most 380 ps at
+SS, port registers within 40 ps of the mean arrival, skew at most 140 ps at
+SS and 70 ps at FF, macro pins within 130 and 60 ps of their registers. The
+insertion budget follows from the decision paths between slices. With the
+absolute budgets, the two slices use 909 - 550 = 359 ps each and leave the
+top level 191 ps. The 5% variation at each end takes 10% of the insertion,
+38 ps at 380 ps, so the top keeps 153 ps. 1.4 has 318.6 ps.
+
+Each memory gate is first hung, as before, on the free clock net that brings
+its memory nearest to 30 ps ahead of the mean clock arrival at its write
+registers at SS (``MAPD_MACRO_CLOCK_LEAD``). The tree step then times the
+memory's inputs for hold at FF and for setup at SS, before any repair, and
+moves the memory earlier by what the input at the tenth percentile of hold
+lacks of 25 ps (``MAPD_MACRO_HOLD_AIM``, the 20 ps of the flow's hold margin
+and 5 ps for the estimate), taken in SS terms at 0.6 of a step
+(``MAPD_MACRO_FAST_SHARE``). A step is never larger than what keeps the
+memory's worst input at 20 ps of setup at SS (``MAPD_MACRO_SETUP_FLOOR``),
+and up to three rounds are made. The memory input at FF above, with 75.7 ps
+of its own delay against the 50 ps hold time, 8 ps of uncertainty and
+16.9 ps of reconvergence credit, holds with 16.6 ps. It needs 8.4 ps more at
+FF, 14.0 ps at SS, and the register file input with the least setup at SS
+(46.9 ps, of which 102.0 ps were hold buffers that then go) allows 26.9 ps.
+Release 1.3 left 1,247 hold buffers on memory inputs. With nine inputs in
+ten above the hold aim, about a tenth of the 1,888 inputs keep a buffer or
+two, and the target is at most a quarter of 1.3's count, 312, which
+``make check-targets`` counts from the buffers that drive a memory input.
+
+Hold at FF
+^^^^^^^^^^
+
+The faster cells shorten the short paths too, since a swap on a setup path
+also speeds its branches. Placement and the tree repair keep the 20 ps hold
+margin and the ECO its 10 ps (see "Timing margins"). The repair's hold
+buffers were RVT in 1.4 (all but 14 of 2,854), and a setup swap that speeds
+a padded branch is timed again by the next repair. The scan hops, the largest class of 1.2, are ordered along the tree
+as in 1.3. The target stays at most 8,000 hold buffers, with hold met at SS
+and FF in both modes. 1.4 has 2,854, and the plan expects about 2,000 with
+the memory lead.
+
+Scan chains and spares
+^^^^^^^^^^^^^^^^^^^^^^
+
+The chains, their order along the tree and their ends are as in "Test mode",
+and scan shift runs at 10 ns, where the slowest hop has over 9 ns to spare.
+The spare groups are as in "Spare cells", 60 groups of 14 cells with every
+cell within 25 um of a group, all RVT. A later metal-only change maps onto
+them at 909 ps with the same script.
+
+Power and IR drop
+^^^^^^^^^^^^^^^^^
+
+Power at the workload scales with the clock, except leakage, and the
+memories' estimates are 4.4 and 2.2 mW at 1.1 GHz. From the per-instance
+report of release 1.4 at TT:
+
+====================================  ===========  ==============
+Part                                  1.4 at       2.0 at 1.1 GHz,
+                                      1.0 GHz (mW) planned (mW)
+====================================  ===========  ==============
+Memories, Liberty (1.16 of leakage)   15.3         16.7
+Memories, estimates                   28.0         30.8
+Flip-flops                            17.4         19.1
+Clock tree buffers                    8.0          8.8
+Register clock gates                  1.6          1.8
+Hold buffers                          0.3          0.2
+Inverters                             2.5          2.8
+Other logic and buffers               6.4          7.0
+Threshold swaps (LVT, SLVT)           \-           0.4
+Spare cells                           0.2          0.2
+Block                                 79.5         87.8
+====================================  ===========  ==============
+
+The parts are rounded, and the block's figure is sign-off's.
+
+The kit's Liberty at TT gives an LVT cell 11 to 22% more internal energy a
+transition than RVT and an SLVT cell 30 to 70% more, and leakage of about
+0.1, 1 and 10 nW a gate in RVT, LVT and SLVT. With 10% LVT and 5% SLVT among
+the logic cells the swaps add about 0.3 mW of internal power and 0.1 mW of
+leakage. The planned 87.8 mW leaves 0.2 mW of the 88 mW budget, which is less
+than the spread between runs, so power is measured at the first routed run
+and recovered where it is over. The flip-flops, the tree and the memories
+draw 86% of the block and do not change with the threshold voltages of the
+logic. The levers, in order: the flip-flops stay RVT wherever a register has
+slack (the swap of a flip-flop to LVT costs about 10% of its clock pin's
+power), the ECO on the routed layout recovers power by swapping cells on
+paths with slack back to RVT and sizing them down, and the memory lead takes
+out about 900 hold buffers. Each is applied in the order given and measured
+by sign-off's power check.
+
+IR drop scales with the current. 1.4 drops 1.29% on VDD and 1.05% on VSS,
+so 2.0 is expected at about 1.42% and 1.16%, inside the 3% limit and the
+block's 1.5% share. The register files draw about 4.4 mW each at 1.1 GHz
+(2.2 mW of estimate and 2.2 mW of Liberty) on a sixth of a 64x256 memory's
+area, under 1.08 um M5 straps, and the grid is kept as it is. An SLVT cell
+draws the same switching current as its RVT twin, so a cluster of SLVT cells
+on a lane's trellis adds leakage only, well under a microwatt a cell.
+
+Targets of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off runs under ``signoff/mapd_fast.toml`` with the limits of the grade
+and goals of 88 mW at the workload and 40 ps of port-register skew. The own
+checks hold the SLVT share to at most 32% of cells, the tree to the targets
+above, hold buffers to at most 8,000 and those on memory inputs to at most
+312, spares as in 1.3, scan shift through every chain, the reset X check,
+the floorplan and layers, and clock-pin slew at every corner and mode.
+``make signoff`` compares the abstract's pins and outline with the record of
+release 1.4's abstract (``flow/abstract_1_4.txt``). A target that three
+different, well-founded attempts miss stays in ``signoff/pending`` with its
+best figure and cause, and for the period that is the shortest period at
+which the layout closes.

@@ -8,11 +8,16 @@ import sys
 # Path classes, by start and end point
 # A class matches where both patterns match the start and end instance or port.
 CLASSES = [
-    ("forward ACS recursion", r"u_lane\[\d\]\.lane\.u_forward_(acs|metric)\.", r"u_lane\[\d\]\.lane\.u_forward_acs\."),
-    ("backward ACS recursion", r"u_lane\[\d\]\.lane\.u_backward_(acs|metric)\.", r"u_lane\[\d\]\.lane\.u_backward_acs\."),
+    ("forward ACS recursion", r"u_lane\[\d\]\.lane\.u_forward_acs\.", r"u_lane\[\d\]\.lane\.u_forward_acs\."),
+    ("backward ACS recursion", r"u_lane\[\d\]\.lane\.u_backward_acs\.", r"u_lane\[\d\]\.lane\.u_backward_acs\."),
+    ("forward metric to ACS", r"u_lane\[\d\]\.lane\.u_forward_metric\.", r"u_lane\[\d\]\.lane\.u_forward_acs\."),
+    ("backward metric to ACS", r"u_lane\[\d\]\.lane\.u_backward_metric\.", r"u_lane\[\d\]\.lane\.u_backward_acs\."),
+    ("forward branch metric", r"u_lane\[\d\]\.lane\.", r"u_lane\[\d\]\.lane\.u_forward_metric\."),
+    ("backward branch metric", r"u_lane\[\d\]\.lane\.", r"u_lane\[\d\]\.lane\.u_backward_metric\."),
     ("alpha memory read", r"u_lane\[\d\]\.lane\.u_alpha\.u_macro/", r"u_lane\[\d\]\.lane\.u_alpha\.read_data"),
     ("alpha read data to LLR unit", r"u_lane\[\d\]\.lane\.u_alpha\.read_data", r"u_lane\[\d\]\.lane\.u_llr\."),
     ("table word to the lanes", r"u_lms\.u_table\.", r"u_lane\[\d\]\.lane\."),
+    ("SRAM inputs", r".", r".*u_macro/"),
     ("canceller and slicer", r"u_(ici|frontend)\.", r"u_(ici|frontend)\."),
     ("corner turn to llr_data", r"u_cornerturn\.", r"llr_(data|valid)"),
 ]
@@ -48,11 +53,56 @@ def read_run(path):
     return slacks, clock_of, ports
 
 
+def classify(slack, clock_of, ports):
+    check, value, end, start = slack
+    for name, pattern in PORT_GROUPS:
+        if start in ports and re.match(pattern, start):
+            return f"{name} inputs"
+        if end in ports and re.match(pattern, end):
+            return f"{name} outputs"
+    if instance(start) in clock_of and instance(end) in clock_of and clock_of[instance(start)] != clock_of[instance(end)]:
+        return "clock crossings"
+    for name, start_pattern, end_pattern in CLASSES:
+        if re.match(start_pattern, start) and re.match(end_pattern, end):
+            return name
+    return "other"
+
+
+def failing_table(slacks, clock_of, ports, mode):
+    rows = {}
+    for slack in slacks:
+        key = (classify(slack, clock_of, ports), slack[0])
+        row = rows.setdefault(key, {"endpoints": 0, "failing": 0, "total": 0.0, "worst": None})
+        row["endpoints"] += 1
+        if slack[1] < 0:
+            row["failing"] += 1
+            row["total"] += slack[1]
+        if row["worst"] is None or slack[1] < row["worst"][1]:
+            row["worst"] = slack
+    for check in ("max", "min"):
+        if mode == "shift" and check == "max":
+            continue
+        failing = sum(row["failing"] for (name, kind), row in rows.items() if kind == check)
+        print(f"  {check}: {failing} failing endpoints")
+        print(f"  {'=' * 30}  {'=' * 9}  {'=' * 9}  {'=' * 10}  {'=' * 10}  {'=' * 60}")
+        print(f"  {'class':30}  {'endpoints':>9}  {'failing':>9}  {'TNS (ps)':>10}  {'worst (ps)':>10}  worst path")
+        print(f"  {'=' * 30}  {'=' * 9}  {'=' * 9}  {'=' * 10}  {'=' * 10}  {'=' * 60}")
+        for (name, kind), row in sorted(rows.items(), key=lambda item: item[1]["worst"][1]):
+            if kind != check:
+                continue
+            worst = row["worst"]
+            print(f"  {name:30}  {row['endpoints']:9d}  {row['failing']:9d}  {row['total'] * 1000:10.1f}  "
+                  f"{worst[1] * 1000:10.1f}  {worst[3]} -> {worst[2]}")
+        print(f"  {'=' * 30}  {'=' * 9}  {'=' * 9}  {'=' * 10}  {'=' * 10}  {'=' * 60}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", help="sign-off run folder")
     parser.add_argument("--mode", action="append")
     parser.add_argument("--corner", action="append")
+    parser.add_argument("--failing", action="store_true",
+                        help="count the failing endpoints of each class, ports and crossings included, as a table")
     args = parser.parse_args()
     modes = args.mode or ["func", "shift"]
     corners = args.corner or ["SS", "FF"]
@@ -68,6 +118,9 @@ def main():
                 print(f"paths: no slack or sink lines in {path}", file=sys.stderr)
                 return 1
             print(f"\n{mode} {corner}: {len(slacks)} endpoint checks from {path}")
+            if args.failing:
+                failing_table(slacks, clock_of, ports, mode)
+                continue
 
             # Worst of each class
             print(f"  {'class':28} {'check':6} {'slack (ps)':>10}  start -> end")
