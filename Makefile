@@ -231,7 +231,8 @@ CHANGE_OWN = SCAN_NETLIST=$(CHANGE_FINAL)/mapd.v SCAN_CHAINS=$(CHANGE_FINAL)/cha
   TARGETS_FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb TARGETS_NETLIST=$(CHANGE_FINAL)/mapd.v \
   TARGETS_DEF=$(CHANGE_FINAL)/mapd.def CLOCK_DEF=$(CHANGE_FINAL)/mapd.def \
   CLOCK_SPEF_SS=$(CHANGE_DIR)/handoff/mapd_ss.spef CLOCK_SPEF_FF=$(CHANGE_DIR)/handoff/mapd_ff.spef \
-  CLOCK_WORK=$(CHANGE_DIR)/own/clock_tree CLOCK_INSERTION_BUDGET=$(CHANGE_INSERTION_BUDGET)
+  CLOCK_WORK=$(CHANGE_DIR)/own/clock_tree CLOCK_INSERTION_BUDGET=$(CHANGE_INSERTION_BUDGET) \
+  HOLD_CHECK_WORK=$(CHANGE_DIR)/own/hold_classes
 change-signoff: change signoff/mapd_power.toml
 	$(CHANGE_SIGNOFF) -j $(NUM_CORES) --out $(BUILD)/signoff/mapd-change $(SIGNOFF_FLAGS); command=$$?; \
 	  $(MAKE) --no-print-directory handoff $(CHANGE_VIEWS); views=$$?; \
@@ -344,7 +345,7 @@ METAL_OWN = SCAN_NETLIST=$(METAL_FINAL)/mapd.v SCAN_CHAINS=$(METAL_FINAL)/chains
   TARGETS_FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb TARGETS_NETLIST=$(METAL_FINAL)/mapd.v \
   TARGETS_DEF=$(METAL_FINAL)/mapd.def CLOCK_DEF=$(METAL_FINAL)/mapd.def \
   CLOCK_SPEF_SS=$(METAL_DIR)/handoff/mapd_ss.spef CLOCK_SPEF_FF=$(METAL_DIR)/handoff/mapd_ff.spef \
-  CLOCK_WORK=$(METAL_DIR)/own/clock_tree
+  CLOCK_WORK=$(METAL_DIR)/own/clock_tree HOLD_CHECK_WORK=$(METAL_DIR)/own/hold_classes
 # Slack at the changed pins, on the base layout and the changed one, at SS
 # and FF with the hand-off views' parasitics; it fails below METAL_PATHS_MARGIN
 METAL_PATHS_MARGIN ?= 0

@@ -290,6 +290,48 @@ def read_spare_use(path):
     return used
 
 
+# Instances with their masters and pin nets, a bus's bits named pin[index]
+def read_instances(path):
+    text = open(path).read()
+    found = []
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", text, re.S | re.M):
+        master, name, body = match.groups()
+        if master in ("module", "input", "output", "inout", "wire", "assign", "reg"):
+            continue
+        pins = {}
+        for pin, value in re.findall(r"\.(\w+)\(\s*(\{[^{}]*\}|\\\S+|[^()\s]*)\s*\)", body):
+            if value.startswith("{"):
+                for index, net in enumerate(reversed([net.strip() for net in value[1:-1].split(",")])):
+                    pins[f"{pin}[{index}]"] = net
+            else:
+                pins[pin] = value
+        found.append((name.lstrip("\\"), master, pins))
+    return found
+
+
+# Kind of a standard cell, by its name and master
+def cell_kind(name, master):
+    if name.startswith("spare_"):
+        return "spare cells"
+    if name.startswith("hold"):
+        return "hold buffers"
+    if master.startswith(("SDF", "DFF")):
+        return "flip-flops"
+    if master.startswith("ICG"):
+        return "clock gates"
+    if name.startswith("clkbuf") or name.startswith("clkload"):
+        return "clock tree buffers"
+    if master.startswith("INV"):
+        return "inverters"
+    return "other logic and buffers"
+
+
+# Unit of an instance, by its name
+def cell_unit(name):
+    match = re.match(r"(u_lane\[\d\]|u_lms|u_ici|u_cornerturn|u_frontend|u_regs)[./]", name)
+    return match.group(1).replace("u_lane[", "lane ").replace("]", "") if match else "top and repair"
+
+
 # Floorplan area query
 def floorplan_area(database, tool):
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_targets.tcl")
@@ -421,6 +463,30 @@ def main():
             f"spare cells {names['spare']} ({taken} taken by a change)")
         row(target, limit, f"{names['hold']} of {function} function cells ({100 * names['hold'] / function:.1f} %)",
             names["hold"] <= arguments.hold_buffers)
+
+    # Cells by kind, unit and threshold voltage
+    try:
+        if names is None:
+            raise Unparsed("no netlist read")
+        instances = read_instances(arguments.netlist)
+        by_kind, by_unit = {}, {}
+        for name, master, pins in instances:
+            match = STANDARD_CELL.search(master)
+            if not match or master.startswith(PHYSICAL_ONLY):
+                continue
+            for table, key in ((by_kind, cell_kind(name, master)), (by_unit, cell_unit(name))):
+                table.setdefault(key, {"R": 0, "L": 0, "SL": 0})[match.group(1)] += 1
+        for title, table in (("kind", by_kind), ("unit", by_unit)):
+            say(f"  cells by {title} and threshold voltage")
+            say(f"    {title:<24} {'cells':>7} {'RVT':>7} {'LVT':>7} {'SLVT':>7} {'LVT %':>6} {'SLVT %':>6}")
+            for key in sorted(table):
+                counts = table[key]
+                count = sum(counts.values())
+                say(f"    {key:<24} {count:>7} {counts['R']:>7} {counts['L']:>7} {counts['SL']:>7} "
+                    f"{100 * counts['L'] / count:>6.1f} {100 * counts['SL'] / count:>6.1f}")
+    except (Unparsed, OSError) as error:
+        say(f"cells by threshold voltage: {error}")
+        row("cells by threshold voltage", "reported", "not read", False)
 
     # Final layout: outline, routing layers and macros
     layout = None

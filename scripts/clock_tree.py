@@ -34,7 +34,8 @@ def fail(message):
 def run_corner(corner, spef, arguments, results):
     log_path = os.path.join(arguments.work, f"clock_tree_{corner.lower()}.log")
     environment = dict(os.environ, CLOCK_CORNER=corner, CLOCK_DEF=os.path.abspath(arguments.layout),
-                       CLOCK_SPEF=os.path.abspath(spef), CLOCK_SDC=os.path.abspath(arguments.sdc))
+                       CLOCK_SPEF=os.path.abspath(spef), CLOCK_SDC=os.path.abspath(arguments.sdc),
+                       CLOCK_SHIFT_SDC=os.path.abspath(arguments.shift_sdc))
     command = [arguments.timer, "-exit", "-no_init", "-no_splash", "-threads", str(arguments.threads), SCRIPT]
     result = {"log": log_path, "figures": [], "verdict": None, "errors": [], "unparsed": [], "timed_out": False}
     begin = time.time()
@@ -82,6 +83,7 @@ def main():
     parser.add_argument("--spef-ss", default="build/handoff/mapd_ss.spef")
     parser.add_argument("--spef-ff", default="build/handoff/mapd_ff.spef")
     parser.add_argument("--sdc", default="constraints/mapd_func.sdc")
+    parser.add_argument("--shift-sdc", default="constraints/mapd_shift.sdc", help="read over the first for shift's slews")
     parser.add_argument("--timer", default="openroad")
     parser.add_argument("--work", default="build/own/clock_tree")
     parser.add_argument("--jobs", type=int, default=2, choices=(1, 2), help="corners timed at once")
@@ -93,7 +95,7 @@ def main():
     spefs = {"SS": arguments.spef_ss, "FF": arguments.spef_ff}
     if not os.environ.get("FLOW_HOME"):
         fail("FLOW_HOME is not set")
-    for path in [arguments.layout, arguments.sdc, SCRIPT] + list(spefs.values()):
+    for path in [arguments.layout, arguments.sdc, arguments.shift_sdc, SCRIPT] + list(spefs.values()):
         if not os.path.isfile(path):
             fail(f"missing file {path}")
     if not shutil.which(arguments.timer):

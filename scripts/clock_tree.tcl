@@ -381,6 +381,42 @@ dict for {name entry} $macro_pins {
 }
 say "worst macro against its registers: [lindex $worst_macro 0], [ps [lindex $worst_macro 1]] ps"
 
+# Clock-pin slew in each mode
+# The worst rising or falling slew at every register and macro clock pin, in
+# func with the constraints above and in shift with its own file read over
+# them, since the shift file names the same clocks and sets scan_en to 1.
+proc worst_clock_slew {} {
+  set worst 0.0
+  set where ""
+  dict for {clock members} $::sinks {
+    dict for {name item} $members {
+      set pin [lindex $item 0]
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {![string is double -strict $slew]} { stop "no slew at [get_full_name $pin]" }
+        if {$slew > $worst} {
+          set worst $slew
+          set where [get_full_name $pin]
+        }
+      }
+    }
+  }
+  return [list $worst $where]
+}
+set slew_budget [expr {[info exists ::env(CLOCK_SLEW_BUDGET)] ? $::env(CLOCK_SLEW_BUDGET) : 60}]
+lassign [worst_clock_slew] worst where
+judge "clock-pin slew, func, worst of every sink" $worst $slew_budget
+say "  at $where"
+if {[info exists ::env(CLOCK_SHIFT_SDC)] && $::env(CLOCK_SHIFT_SDC) ne ""} {
+  if {[catch {read_sdc $::env(CLOCK_SHIFT_SDC)} message]} { stop "can't read $::env(CLOCK_SHIFT_SDC): $message" }
+  set_propagated_clock [all_clocks]
+  lassign [worst_clock_slew] worst where
+  judge "clock-pin slew, shift, worst of every sink" $worst $slew_budget
+  say "  at $where"
+} else {
+  stop "CLOCK_SHIFT_SDC is not set, so shift's slew is not measured"
+}
+
 # Sum up the corner
 if {$failures} {
   say "$failures figures over budget"

@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--timer", default="openroad")
     parser.add_argument("--work", required=True)
     parser.add_argument("--table", help="write the class table here as reStructuredText")
+    parser.add_argument("--memory-limit", type=int,
+                        help="fail when more buffers than this serve a register into a memory input")
     arguments = parser.parse_args()
 
     # Time every end behind every hold buffer
@@ -153,6 +155,12 @@ def main():
     say(f"modes: func, shift or both fail hold without the buffers; margin meets 0 ps but not {arguments.margin:g} ps; "
         f"met meets {arguments.margin:g} ps at {arguments.corner}")
     say(f"table of every buffer in {summary}")
+    if arguments.memory_limit is not None:
+        memory = classes.get("register into memory", {"buffers": 0})["buffers"]
+        say(f"register into memory: {memory} buffers, limit {arguments.memory_limit}")
+        if memory > arguments.memory_limit:
+            say("FAIL")
+            sys.exit(1)
     say("PASS")
 
 

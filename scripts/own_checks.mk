@@ -29,7 +29,16 @@ CLOCK_WORK    ?= build/own/clock_tree
 CLOCK_TREE_COMMAND = python3 scripts/clock_tree.py --def $(CLOCK_DEF) --spef-ss $(CLOCK_SPEF_SS) \
     --spef-ff $(CLOCK_SPEF_FF) --sdc $(CLOCK_SDC) --timer $(CLOCK_TIMER) --work $(CLOCK_WORK)
 
-.PHONY: scan-shift check-targets clock-tree own-checks
+# Hold buffers by class at FF, with those on memory inputs held to a quarter
+# of release 1.3's 1,247
+HOLD_CHECK_DEF    ?= $(CLOCK_DEF)
+HOLD_CHECK_SPEF   ?= $(CLOCK_SPEF_FF)
+HOLD_CHECK_WORK   ?= build/own/hold_classes
+HOLD_MEMORY_LIMIT ?= 312
+HOLD_CLASSES_COMMAND = python3 scripts/hold_classes.py --def $(HOLD_CHECK_DEF) --spef $(HOLD_CHECK_SPEF) \
+    --timer $(CLOCK_TIMER) --work $(HOLD_CHECK_WORK) --memory-limit $(HOLD_MEMORY_LIMIT)
+
+.PHONY: scan-shift check-targets clock-tree hold-check own-checks
 scan-shift:
 	@$(SCAN_SHIFT_COMMAND)
 
@@ -39,15 +48,19 @@ check-targets:
 clock-tree:
 	@$(CLOCK_TREE_COMMAND)
 
-# Run all four, whatever fails, then sum up
+hold-check:
+	@$(HOLD_CLASSES_COMMAND)
+
+# Run them all, whatever fails, then sum up
 own-checks:
 	@failed=""; summary=""; \
-	for check in scan-shift reset-xcheck check-targets clock-tree; do \
+	for check in scan-shift reset-xcheck check-targets clock-tree hold-check; do \
 	  case $$check in \
 	    scan-shift)    command='$(SCAN_SHIFT_COMMAND)' ;; \
 	    reset-xcheck)  command='$(RESET_XCHECK_COMMAND)' ;; \
 	    check-targets) command='$(CHECK_TARGETS_COMMAND)' ;; \
 	    clock-tree)    command='$(CLOCK_TREE_COMMAND)' ;; \
+	    hold-check)    command='$(HOLD_CLASSES_COMMAND)' ;; \
 	  esac; \
 	  echo "own-checks: running $$check"; \
 	  begin=$$(date +%s); \
