@@ -187,6 +187,34 @@ block still accepts the spine, never stalls it, and completes every APB
 access. After the core reset it detects traffic as the C model does, with
 ``OVERRUN`` at 0.
 
+After an APB reset the status crosses in the same handshake as at any other
+time. The reset holds the acknowledge of the APB side low, so the core raises
+its request and keeps the word that it held when the reset took effect. The
+APB side takes that word at the first ``pclk`` edge with ``apb_pready`` high,
+and the handshake then passes two synchronizers in each direction before the
+core samples a new word, which arrives 6 edges later. Read data is loaded in
+the setup phase, so a read returns the status as it stood two edges before
+the read completes.
+
+===============================  ==========================================================
+Read completes at ``pclk`` edge  ``STATUS`` and the counters show
+===============================  ==========================================================
+1 or 2                           Reset values, with ``CORE_READY`` and ``OVERRUN`` at 0
+3 to 8                           The core's status when the APB reset took effect
+9 and later                      The core's current status, updated every 6 edges
+===============================  ==========================================================
+
+Edge 1 comes at most 4 edges after ``rst_apb_n`` rises, so a read that
+completes 12 or more ``pclk`` cycles after the release returns the current
+status, and an access that waited on the reset always returns the reset
+values. These counts hold with ``clk_core`` faster than 600 MHz, ``rst_apb_n``
+low for at least 20 ns and the core out of reset. With a slower ``clk_core``
+that is still faster than ``pclk``, the current status arrives by edge 14, and
+each later transfer takes at most 6 ``pclk`` plus 6 ``clk_core`` cycles. No
+bit tells the old status from the current one, because both can show
+``CORE_READY`` = 1. After an APB reset the rule above on reads of
+``OVERRUN`` = 0 therefore holds only for reads from edge 9 on.
+
 Configuration and resets
 ------------------------
 

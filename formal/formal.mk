@@ -37,3 +37,44 @@ prove-lane-flags-broken:
 	  else \
 	    echo "prove-lane-flags-broken: FAIL (sby exit $$status, no counterexample)"; exit 1; \
 	  fi
+
+STATUS_BOUND_SOURCE := formal/status_bound
+STATUS_BOUND_DIR    := $(abspath $(BUILD)/formal/status_bound)
+STATUS_BOUND_BROKEN := $(STATUS_BOUND_DIR)/broken
+
+.PHONY: prove-status-bound prove-status-bound-broken
+
+# Prove the first status transfers after an APB reset within their bounds, then reach the latest reads of 0
+prove-status-bound:
+	@mkdir -p $(STATUS_BOUND_DIR)
+	@echo "prove-status-bound: clk_core over 3 times pclk, log $(STATUS_BOUND_DIR)/prove.log"
+	@cd $(STATUS_BOUND_SOURCE) && sby -f -j 1 -d $(STATUS_BOUND_DIR)/prove status_bound.sby prove > $(STATUS_BOUND_DIR)/prove.log 2>&1; \
+	  status=$$?; grep -E "summary:|DONE" $(STATUS_BOUND_DIR)/prove.log | sed 's/^.*\] //'; \
+	  if [ $$status -ne 0 ]; then echo "prove-status-bound: FAIL (sby exit $$status)"; exit 1; fi
+	@echo "prove-status-bound: clk_core faster than pclk, log $(STATUS_BOUND_DIR)/slow.log"
+	@cd $(STATUS_BOUND_SOURCE) && sby -f -j 1 -d $(STATUS_BOUND_DIR)/slow status_bound.sby slow > $(STATUS_BOUND_DIR)/slow.log 2>&1; \
+	  status=$$?; grep -E "summary:|DONE" $(STATUS_BOUND_DIR)/slow.log | sed 's/^.*\] //'; \
+	  if [ $$status -ne 0 ]; then echo "prove-status-bound: FAIL (sby exit $$status)"; exit 1; fi
+	@echo "prove-status-bound: covers, log $(STATUS_BOUND_DIR)/cover.log"
+	@cd $(STATUS_BOUND_SOURCE) && sby -f -j 1 -d $(STATUS_BOUND_DIR)/cover status_bound.sby cover > $(STATUS_BOUND_DIR)/cover.log 2>&1 && \
+	  sby -f -j 1 -d $(STATUS_BOUND_DIR)/cover_slow status_bound.sby cover_slow >> $(STATUS_BOUND_DIR)/cover.log 2>&1; \
+	  status=$$?; grep -E "summary:|DONE" $(STATUS_BOUND_DIR)/cover.log | sed 's/^.*\] //'; \
+	  if [ $$status -ne 0 ]; then echo "prove-status-bound: FAIL (sby exit $$status)"; exit 1; fi
+	@echo "prove-status-bound: PASS"
+
+# Patch a copy of the RTL with a third stage on the status request synchronizer, and expect a counterexample
+prove-status-bound-broken:
+	@rm -rf $(STATUS_BOUND_BROKEN)
+	@mkdir -p $(STATUS_BOUND_BROKEN)/formal
+	@cp -r rtl $(STATUS_BOUND_BROKEN)/rtl
+	@cp -r $(STATUS_BOUND_SOURCE) $(STATUS_BOUND_BROKEN)/formal/status_bound
+	@echo "prove-status-bound-broken: applying broken_status.patch in $(STATUS_BOUND_BROKEN)"
+	@patch --batch --quiet -d $(STATUS_BOUND_BROKEN) -p1 < $(STATUS_BOUND_SOURCE)/broken_status.patch
+	@echo "prove-status-bound-broken: bounded check to 96 steps, log $(STATUS_BOUND_BROKEN)/bmc.log"
+	@cd $(STATUS_BOUND_BROKEN)/formal/status_bound && sby -f -j 1 -d $(STATUS_BOUND_BROKEN)/bmc status_bound.sby prove > $(STATUS_BOUND_BROKEN)/bmc.log 2>&1; \
+	  status=$$?; grep -E "summary:|DONE" $(STATUS_BOUND_BROKEN)/bmc.log | sed 's/^.*\] //'; \
+	  if [ $$status -eq 2 ] && [ -f $(STATUS_BOUND_BROKEN)/bmc/engine_0/trace.vcd ]; then \
+	    echo "prove-status-bound-broken: PASS (the proof fails on the broken copy with a counterexample)"; \
+	  else \
+	    echo "prove-status-bound-broken: FAIL (sby exit $$status, no counterexample)"; exit 1; \
+	  fi
