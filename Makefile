@@ -48,10 +48,13 @@ FLOW_DIR     := $(BUILD)/flow
 PLACE_DIR    := $(BUILD)/place
 FLOW_RESULTS := $(FLOW_DIR)/results/asap7/mapd/base
 OUTLINE      := $(FLOW_DIR)/outline.txt
+# The platform sets its list of cells that repair may not take itself, so
+# the list of flow/config.mk is given on the command line.
+FLOW_DONT_USE = $(shell sed -n 's/^export MAPD_DONT_USE_CELLS *= *//p' flow/config.mk)
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
   MAPD_PLACE_DIR=$(CURDIR)/$(PLACE_DIR) SDC_FILE=$(CURDIR)/$(SDC) NUM_CORES=$(NUM_CORES) \
-  $(FLOW_TOOL_VARIABLES)
+  "DONT_USE_CELLS=$(FLOW_DONT_USE)" $(FLOW_TOOL_VARIABLES)
 
 # Outline derived from the netlist, against the one fixed in flow/config.mk
 outline: $(OUTLINE)

@@ -527,3 +527,103 @@ Equivalence and the RTL check prove all 22,682 registers and 69 outputs with
 stay on their chains (the chain list equals that of 1.3, and the shift
 simulation passes). The table of -32 counts was recounted from the cases and
 is exact.
+
+Speed grade review
+------------------
+
+The plan of release 2.0 (specification, "Speed grade 1.1 GHz") was read
+against the requirements of the grade and its locked limits before the first
+layout run at 909 ps, working concrete cases through it with timing sessions
+on the final layout of release 1.4 at 909 ps, that layout's power at the
+workload and a rerun of its drop analysis: the worst ACS pair with the
+planned cells, a decision input and output within their inside budgets at SS
+with hold at FF, the decisions' 3-cycle latency, a memory input with its
+planned lead at SS and FF, power and leakage against 88 mW, the SLVT share,
+IR drop over an SLVT cluster and each memory, hold at FF with faster cells on
+short paths, the crossings at 909 ps and scan shift at 100 MHz. Every fix
+below went into the plan and the flow before the first layout run. Runs are
+named as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The memory lead is judged before repair, where the inputs lack 1.4's
+       hold buffers: the tenth percentile of hold at FF is -10.2 ps at lane
+       1's register file. The steps would be 29 to 59 ps at SS and bring the
+       skew at FF to 78.3 ps, over its 70 ps budget, since the memories are
+       already the earliest sinks at FF.
+     - serious
+     - Each step is bounded so that the memory's clock pin stays within 60 ps
+       of the latest register at FF, and a pick that lands earlier is taken
+       back (``MAPD_MACRO_SKEW_FF``).
+     - Own clock-tree check at FF
+   * - S2
+     - Moving a memory's clock gate moves the check on the gate's own
+       enable: lane 3's register file write gate has +30.4 ps at SS and would
+       end at about -2 ps.
+     - serious
+     - The gate's enable joins the inputs that keep the 20 ps setup floor.
+     - Sign-off ``slack``
+   * - S3
+     - Power before any swap is 87.4 mW, and an LVT trellis with its
+       flip-flops 87.7 mW. The plan's levers give 0.3 mW at most, and the
+       plan's SLVT ceiling spent on the trellis reaches 88.0 mW.
+     - serious
+     - Register clock gates in RVT (-0.54 mW measured at 1.0 GHz), repair
+       barred from SLVT, and SLVT priced at 0.2 in synthesis (839 cells).
+     - Sign-off ``power`` and the 88 mW goal
+   * - S4
+     - The plan kept 50 ps for port registers at FF, over sign-off's limit of
+       5% of the period (45.5 ps at 909 ps), and stated a 10 ps reserve that
+       is 5.5 ps at 909 ps.
+     - minor
+     - 45 ps at FF, and the reserve restated.
+     - Sign-off ``clocks``
+   * - S5
+     - The decision input case was misquoted: +22.7 ps at FF is
+       ``right_dec_in[3]``, and ``left_dec_in_valid`` holds with +44.1 ps.
+       It meets setup, so repair leaves its ``HB1xp67``.
+     - minor
+     - Text corrected.
+     - Sign-off ``slack``
+   * - S6
+     - The drop section said SLVT adds leakage only, against the plan's own
+       +30 to 70% internal energy, and gave 4.4 mW for a register file
+       (4.55 mW with its Liberty power).
+     - minor
+     - Figures corrected from the rerun drop analysis (1.421% on VDD with
+       lane 0's trellis in SLVT).
+     - Sign-off ``ir``
+   * - S7
+     - The reason for 312 memory-input hold buffers did not hold: a tenth of
+       1,888 inputs with one or two buffers is 189 to 378.
+     - minor
+     - Restated from a model of the inputs' hold with the bounded steps
+       (about 127), counted by the class of 1.3.
+     - ``make hold-check``
+   * - S8
+     - The plan said a metal-only change maps onto the spares at 909 ps,
+       while 1.4's five spare gates are the one ``llr_data`` miss at 909 ps
+       (204 ps).
+     - minor
+     - The ECO guide gives about three spare gates in series at 909 ps.
+     - ECO guide
+
+Cases that found no fault: the worst ACS pair with its 15 RVT cells in LVT
+gives +96.3 ps (the plan had estimated 54 ps), and with the whole trellis
+logic and its flip-flops in LVT every pair meets with 13.6 ps. The decision
+input uses 224.5 of 258.5 ps and the output 210.6 of 329 ps, holding at FF
+with +44.1 and +59.8 ps, and no register is added to their 3-cycle path. The
+memory inputs keep at least +60.3 ps of setup after the bounded steps. A
+whole SLVT trellis would be about 23% of cells, under 32%. Hold at FF with
+the trellis in SLVT keeps +5.8 ps on a scan hop. The crossings keep
++681.5 ps and the reset bounds +541.5 ps, and scan shift keeps 9.56 ns on
+its worst hop. The insertion budget's derivation counted the variation twice,
+which errs on the safe side, and the plan was restated.

@@ -524,7 +524,8 @@ gates. The RTL stays as frozen, because the enables are already the RTL's own,
 and because gates written by hand in the RTL would stand on each of about 300
 banks in frozen units. The equivalence checks prove the gated netlist with the
 synthesis hints, which name the register behind each gate. Each gate is an
-``ICGx3_ASAP7_75t_SL``. Synthesis ties its test enable low, and the scan swap
+``ICGx3_ASAP7_75t_SL`` up to release 1.4 and an ``ICGx3_ASAP7_75t_R`` from
+release 2.0 (see "Speed grade 1.1 GHz"). Synthesis ties its test enable low, and the scan swap
 of the flow connects it to ``scan_en``, so every gate is open during shift and
 every flip-flop stays on its chain.
 
@@ -1325,7 +1326,7 @@ Part                                        Delay (ps)
 Launch clock (latest leaf)                  304.0
 Clock to output, ``SDFHx1`` LVT, 6.0 fF     99.2
 17 stages of logic with their wires         798.4
-(2 LVT, 15 RVT, four ``FAx1`` carries)
+(2 LVT, 15 RVT, six ``FAx1`` carries)
 Capture clock, early                        267.9
 Reconvergence credit                        31.0
 Setup time                                  28.7
@@ -1339,10 +1340,12 @@ at the middle of its tables, gives the same cell in LVT 19 to 23% faster than
 in RVT (``NAND2x1`` 34.5 against 27.9 ps, ``XOR2x1`` 44.7 against 34.3 ps)
 and in SLVT 31 to 38% faster. The wire is about a fifth of a stage here, so
 LVT takes about 15% off a stage and SLVT about 28%. The 15 RVT stages take
-698.3 ps: all of them in LVT save 106 ps and close the pair with 54 ps to
-spare, and the eight slowest alone (498.4 ps, the carries and the wide
-AND-OR gates) save 76 ps and leave 23 ps. SLVT is needed only where LVT
-leaves a pair short. The LLR clamp's plan assumed 35 ps a stage, which is
+698.3 ps, and by that count all of them in LVT would save 106 ps. A timing
+session with those 15 cells in LVT gives +96.3 ps, 148.7 ps saved, because
+the slews fall with the delays. With the whole trellis logic in LVT, 12
+endpoints still miss by up to 26.8 ps where their launch flip-flop is RVT,
+and with the launch flip-flops in LVT as well every pair meets, with
+13.6 ps to spare. SLVT is needed only where LVT leaves a pair short. The LLR clamp's plan assumed 35 ps a stage, which is
 not used here: its spare gates were x1 cells with long wires and met 70 to
 107 ps.
 
@@ -1356,16 +1359,19 @@ Fix by class
 
 Lanes' trellis logic.
     Synthesis runs with the constraints at 909 ps and aims at 92% of the
-    period (836 ps) by its layout estimate, with LVT, RVT and SLVT offered
-    and SLVT priced by its leakage as before. Placement and the tree repair
-    then size cells and swap their threshold voltage on failing paths, and the
-    ECO on the routed layout mends what routing takes. Synthesis at 909 ps
-    with that aim gives 74,678 cells, 84.7% RVT, 10.3% LVT and 5.0% SLVT, at
-    0.3% more area than at 1.0 GHz (20,500 against 20,436 um2), and estimates
-    41 ps to spare. Repair adds threshold swaps on top. The plan expects at
-    most 10% SLVT in the final netlist, inside the 32% limit, and no RTL
-    change: the worst miss is 7% of its pair's logic delay, and LVT takes
-    15% off every stage.
+    period (836 ps) by its layout estimate, with LVT, RVT and SLVT offered.
+    SLVT is priced at 0.2 of a cell's area, for its internal power as well
+    as its leakage (0.04 before), and synthesis alone places it: repair in
+    placement, the tree step and the ECO may size cells and swap them
+    between RVT and LVT, but never to SLVT. Synthesis at 909 ps gives 75,317
+    cells, 88.5% RVT, 10.3% LVT and 1.1% SLVT (839 cells), at 0.7% more area
+    than at 1.0 GHz (20,587 against 20,436 um2), and estimates 68 ps to
+    spare. The flip-flops take their threshold voltage from synthesis (227 of
+    them LVT or SLVT), since repair does not resize scan flip-flops. The plan
+    expects no RTL change, because the worst miss is 7% of its pair's logic
+    delay and LVT takes 15% off every stage. Where a trellis pair still
+    misses after routing because its launch flip-flop is RVT, the ECO swaps
+    that flip-flop to its LVT twin, which has the same footprint and pins.
 
 ``llr_data`` register.
     The clamp is part of the RTL from release 2.0, in front of the register as
@@ -1379,11 +1385,12 @@ Ports.
     Each port register stands by its pin, as before. The decision inputs have
     about 260 ps inside the block (909 - 550 ps of budget, less the
     uncertainty, the setup time and the capture register's early arrival
-    against the mean), and the worst used 224 ps in 1.4, of which 142 ps were
-    hold delay: the input buffer ``HB1xp67`` (97.3 ps) and a hold buffer
-    (44.9 ps). At FF the same input holds with +22.7 ps. Setup repair sizes
-    these buffers at 909 ps, and hold is mended with the smallest delay that
-    meets it. The decision outputs (+118.3 ps), ``llr_*``, the spine and the
+    against the mean), and the worst, ``left_dec_in_valid``, used 224 ps in
+    1.4, of which 142 ps were hold delay: the input buffer ``HB1xp67``
+    (97.3 ps) and a hold buffer (44.9 ps). It meets setup with +34.0 ps, so
+    setup repair leaves it, and it holds at FF with +44.1 ps (+25.4 ps with
+    a ``BUFx2`` in place of the ``HB1xp67``). The worst decision input at FF
+    is ``right_dec_in[3]`` with +22.7 ps. The decision outputs (+118.3 ps), ``llr_*``, the spine and the
     APB keep their structure. The decisions keep their fixed latency of 3
     cycles, since no register is added.
 
@@ -1408,13 +1415,19 @@ Clock tree and memory lead
 The tree stays as in release 1.3: LVT buffers from ``BUFx4`` up with a
 ``BUFx24`` root, clusters of at most 24 sinks within 20 um, a 48 ps slew
 aim, the evening step, and the memory clock gates raised to ``ICGx8DC``.
-Its targets at 909 ps are those of "Clock tree": insertion at most 380 ps at
-SS, port registers within 40 ps of the mean arrival, skew at most 140 ps at
-SS and 70 ps at FF, macro pins within 130 and 60 ps of their registers. The
-insertion budget follows from the decision paths between slices. With the
-absolute budgets, the two slices use 909 - 550 = 359 ps each and leave the
-top level 191 ps. The 5% variation at each end takes 10% of the insertion,
-38 ps at 380 ps, so the top keeps 153 ps. 1.4 has 318.6 ps.
+The register clock gates are RVT from release 2.0 (SLVT before, see "Power
+and IR drop"), which adds about 18 ps at SS to each gated branch, and the
+tree balances the free branches against them. Its targets at 909 ps are
+those of "Clock tree", except that port registers are held within 45 ps of
+the mean arrival at FF, inside sign-off's limit of 5% of the period
+(45.5 ps): insertion at most 380 ps at SS, port registers within 40 ps at
+SS, skew at most 140 ps at SS and 70 ps at FF, macro pins within 130 and
+60 ps of their registers. The 40 ps goal leaves 5.5 ps of sign-off's limit
+to a later ECO (1.4 measured 16.9 ps). With the absolute budgets, two slices
+use 909 - 550 = 359 ps each on a decision path and leave the top level
+191 ps, which already counts each slice's variation, so the top level has
+more room at 909 ps than at 1.0 GHz (100 ps) and the insertion budget of
+380 ps stands for the reasons of "Clock tree". 1.4 has 318.6 ps.
 
 Each memory gate is first hung, as before, on the free clock net that brings
 its memory nearest to 30 ps ahead of the mean clock arrival at its write
@@ -1423,17 +1436,32 @@ memory's inputs for hold at FF and for setup at SS, before any repair, and
 moves the memory earlier by what the input at the tenth percentile of hold
 lacks of 25 ps (``MAPD_MACRO_HOLD_AIM``, the 20 ps of the flow's hold margin
 and 5 ps for the estimate), taken in SS terms at 0.6 of a step
-(``MAPD_MACRO_FAST_SHARE``). A step is never larger than what keeps the
-memory's worst input at 20 ps of setup at SS (``MAPD_MACRO_SETUP_FLOOR``),
-and up to three rounds are made. The memory input at FF above, with 75.7 ps
-of its own delay against the 50 ps hold time, 8 ps of uncertainty and
-16.9 ps of reconvergence credit, holds with 16.6 ps. It needs 8.4 ps more at
-FF, 14.0 ps at SS, and the register file input with the least setup at SS
-(46.9 ps, of which 102.0 ps were hold buffers that then go) allows 26.9 ps.
-Release 1.3 left 1,247 hold buffers on memory inputs. With nine inputs in
-ten above the hold aim, about a tenth of the 1,888 inputs keep a buffer or
-two, and the target is at most a quarter of 1.3's count, 312, which
-``make check-targets`` counts from the buffers that drive a memory input.
+(``MAPD_MACRO_FAST_SHARE``). Up to three rounds are made, and a step is
+never larger than what keeps
+
+* the memory's worst input, and the enable of its own clock gate, whose
+  check moves with the gate, at 20 ps of setup at SS
+  (``MAPD_MACRO_SETUP_FLOOR``),
+* the memory's clock pin within 60 ps of the latest register clock pin at
+  FF, by early arrivals (``MAPD_MACRO_SKEW_FF``), inside the 70 ps skew
+  budget there.
+
+A pick that lands the memory earlier than that is taken back. The inputs are
+timed before repair, so without the hold buffers that 1.4 carries. Timed so
+on the 1.4 layout, the tenth percentile of hold at FF is -10.2 ps at the
+write side of lane 1's register file, -5.1 ps at lane 1's alpha memory,
++1.8 ps at lane 3's and +7.5 ps at lane 2's. Without the skew bound the
+steps would be 29 to 59 ps at SS, and lane 1's register file would bring the
+skew at FF to 78.3 ps, since the memory pins are already the earliest sinks
+at FF (lane 2's alpha memory at 149.0 ps against 199.8 ps for the latest
+register). With the bound the steps come to about 24 to 38 ps at SS. The
+setup floor then leaves 69 to 221 ps of room on the inputs, and the gate
+enables bind first: the write gate of lane 3's register file has +30.4 ps at
+SS, so its step stops at about 10 ps. A model of the inputs' hold with those
+steps leaves about 127 hold buffers on memory inputs (1,247 in 1.3), and the
+target is at most a quarter of 1.3's count, 312. ``make hold-check`` counts
+them by the class of ``scripts/hold_classes.py``, the same count as 1.3's,
+at FF on the final layout.
 
 Hold at FF
 ^^^^^^^^^^
@@ -1442,8 +1470,11 @@ The faster cells shorten the short paths too, since a swap on a setup path
 also speeds its branches. Placement and the tree repair keep the 20 ps hold
 margin and the ECO its 10 ps (see "Timing margins"). The repair's hold
 buffers were RVT in 1.4 (all but 14 of 2,854), and a setup swap that speeds
-a padded branch is timed again by the next repair. The scan hops, the largest class of 1.2, are ordered along the tree
-as in 1.3. The target stays at most 8,000 hold buffers, with hold met at SS
+a padded branch is timed again by the next repair. Timed on the 1.4 layout
+with the whole trellis logic and its flip-flops in SLVT, the worst scan hop
+holds with +5.8 ps and the worst data pin with +6.9 ps at FF (+10.9 ps in
+LVT), so faster cells ask for more buffers but fail nothing. The scan hops,
+the largest class of 1.2, are ordered along the tree as in 1.3. The target stays at most 8,000 hold buffers, with hold met at SS
 and FF in both modes. 1.4 has 2,854, and the plan expects about 2,000 with
 the memory lead.
 
@@ -1454,7 +1485,10 @@ The chains, their order along the tree and their ends are as in "Test mode",
 and scan shift runs at 10 ns, where the slowest hop has over 9 ns to spare.
 The spare groups are as in "Spare cells", 60 groups of 14 cells with every
 cell within 25 um of a group, all RVT. A later metal-only change maps onto
-them at 909 ps with the same script.
+them with the same script, but at 909 ps it has room for fewer gates in
+series: release 1.4's five spare gates took 204.4 ps and are the one
+``llr_data`` miss above. The ECO guide gives a patch about three spare
+gates in series on a path between registers at 909 ps.
 
 Power and IR drop
 ^^^^^^^^^^^^^^^^^
@@ -1475,35 +1509,43 @@ Register clock gates                  1.6          1.8
 Hold buffers                          0.3          0.2
 Inverters                             2.5          2.8
 Other logic and buffers               6.4          7.0
-Threshold swaps (LVT, SLVT)           \-           0.4
+Threshold swaps (LVT, SLVT)           \-           0.3
+Register clock gates in RVT           \-           -0.6
 Spare cells                           0.2          0.2
-Block                                 79.5         87.8
+Block                                 79.5         87.1
 ====================================  ===========  ==============
 
 The parts are rounded, and the block's figure is sign-off's.
 
 The kit's Liberty at TT gives an LVT cell 11 to 22% more internal energy a
 transition than RVT and an SLVT cell 30 to 70% more, and leakage of about
-0.1, 1 and 10 nW a gate in RVT, LVT and SLVT. With 10% LVT and 5% SLVT among
-the logic cells the swaps add about 0.3 mW of internal power and 0.1 mW of
-leakage. The planned 87.8 mW leaves 0.2 mW of the 88 mW budget, which is less
-than the spread between runs, so power is measured at the first routed run
-and recovered where it is over. The flip-flops, the tree and the memories
-draw 86% of the block and do not change with the threshold voltages of the
-logic. The levers, in order: the flip-flops stay RVT wherever a register has
-slack (the swap of a flip-flop to LVT costs about 10% of its clock pin's
-power), the ECO on the routed layout recovers power by swapping cells on
-paths with slack back to RVT and sizing them down, and the memory lead takes
-out about 900 hold buffers. Each is applied in the order given and measured
-by sign-off's power check.
+0.1, 1 and 10 nW a gate in RVT, LVT and SLVT. Measured on the 1.4 netlist at
+the workload, the 15,537 trellis logic cells cost 0.18 mW more in LVT and
+0.96 mW more in SLVT (+59% internal energy), and their 2,048 flip-flops
+0.12 mW more in LVT. Swaps are therefore held to LVT in repair, and SLVT
+comes only from synthesis at its higher price (839 cells), which gives
+about 0.3 mW in all. Without other change the block would come to
+87.4 mW before any swap, 0.6 mW under the budget, which is less than the
+spread between runs. The 954 register clock gates, which were
+``ICGx3_ASAP7_75t_SL``, are therefore RVT from release 2.0: measured on the
+1.4 netlist they save 0.54 mW at 1.0 GHz, about 0.6 mW at 1.1 GHz, for about
+18 ps more on each gated branch at SS, which the tree balances. That gives
+the planned 87.1 mW. The flip-flops, the tree and the memories draw 86% of
+the block. Power is measured by sign-off at the first routed run. Where it
+is over, the ECO recovers power on paths with slack by sizing down and by
+swapping LVT cells back to RVT, which can take back at most what the swaps
+cost.
 
 IR drop scales with the current. 1.4 drops 1.29% on VDD and 1.05% on VSS,
 so 2.0 is expected at about 1.42% and 1.16%, inside the 3% limit and the
-block's 1.5% share. The register files draw about 4.4 mW each at 1.1 GHz
-(2.2 mW of estimate and 2.2 mW of Liberty) on a sixth of a 64x256 memory's
-area, under 1.08 um M5 straps, and the grid is kept as it is. An SLVT cell
-draws the same switching current as its RVT twin, so a cluster of SLVT cells
-on a lane's trellis adds leakage only, well under a microwatt a cell.
+block's 1.5% share. At 1.1 GHz a register file draws about 4.55 mW
+(2.2 mW of estimate and 2.35 mW of Liberty) on a sixth of a 64x256 memory's
+area, under 1.08 um M5 straps, an alpha memory 6.24 mW and the LMS table
+memory 4.65 mW, and the grid is kept as it is. An SLVT cell draws 30 to 70%
+more internal power than its RVT twin. Sign-off's drop analysis of the 1.4
+layout, rerun with its power scaled to 1.1 GHz and lane 0's whole trellis in
+SLVT, gives 1.421% on VDD (1.286% in 1.4) at the same leaf buffer, with the
+cluster itself at 0.64% (0.58%), and about 1.13% over the register files.
 
 Targets of release 2.0
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1512,8 +1554,9 @@ Sign-off runs under ``signoff/mapd_fast.toml`` with the limits of the grade
 and goals of 88 mW at the workload and 40 ps of port-register skew. The own
 checks hold the SLVT share to at most 32% of cells, the tree to the targets
 above, hold buffers to at most 8,000 and those on memory inputs to at most
-312, spares as in 1.3, scan shift through every chain, the reset X check,
-the floorplan and layers, and clock-pin slew at every corner and mode.
+312 (``make hold-check``), spares as in 1.3, scan shift through every chain, the reset X check,
+the floorplan and layers, and clock-pin slew at SS and FF in ``func`` and
+``shift``.
 ``make signoff`` compares the abstract's pins and outline with the record of
 release 1.4's abstract (``flow/abstract_1_4.txt``). A target that three
 different, well-founded attempts miss stays in ``signoff/pending`` with its

@@ -165,6 +165,11 @@ misses hold is mended by an edit of ``patch_logic.v`` that puts spare
 ``BUFx2`` cells in series, as the specification's plan for the change
 describes, and the scripts do not make that step.
 
+At 909 ps a spare gate costs about 41 ps with its wire to the group (five
+gates took 204 ps in release 1.4), so a patch should put no more than about
+three spare gates in series on a path between registers. ``make
+metal-paths`` gives the changed pins' setup at SS on the changed layout.
+
 Release 1.2
 -----------
 

@@ -74,6 +74,12 @@ export PRE_DETAIL_PLACE_TCL   = $(MAPD_FLOW_DIR)/group_cells.tcl
 export POST_DETAIL_PLACE_TCL  = $(MAPD_FLOW_DIR)/place_report.tcl
 export MAPD_PLACE_DIR        ?= $(WORK_HOME)/../place
 
+# Cells that repair may not take
+# The platform's list, with SLVT added, which synthesis alone places where
+# its leakage price allows, because an SLVT cell draws 30 to 70% more
+# internal power than its RVT twin.
+export MAPD_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL
+
 # Repair, in the SDC's picoseconds
 # Slews are repaired to 80% of the limit, which leaves room for routed wires
 # that come out slower than their estimates.
@@ -91,9 +97,18 @@ export CTS_CLUSTER_DIAMETER   = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(MAPD_FLOW_DIR)/cts_setup.tcl
 # Memories are clocked this far ahead of the registers that write them, so
-# that their inputs meet the 50 ps hold time without hold buffers.
+# that their inputs meet the 50 ps hold time without hold buffers. Each
+# memory is then moved earlier until nine inputs in ten hold 25 ps at FF,
+# as long as its inputs and its gate's enable keep 20 ps of setup at SS and
+# its clock pin stays within 60 ps of the latest register at FF. A step at
+# SS moves the memory by about 0.6 of it at FF.
 export MAPD_MACRO_CLOCK_LEAD  = 30
 export MAPD_MACRO_CLOCK_REACH = 40
+export MAPD_MACRO_HOLD_AIM    = 25
+export MAPD_MACRO_HOLD_SHARE  = 0.1
+export MAPD_MACRO_SETUP_FLOOR = 20
+export MAPD_MACRO_FAST_SHARE  = 0.6
+export MAPD_MACRO_SKEW_FF     = 60
 export POST_CTS_TCL           = $(MAPD_FLOW_DIR)/cts_repair.tcl
 export MAPD_CTS_DIR          ?= $(WORK_HOME)/../cts
 

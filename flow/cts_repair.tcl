@@ -138,6 +138,11 @@ read_sdc $::env(MAPD_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set lead $::env(MAPD_MACRO_CLOCK_LEAD)
+set hold_aim $::env(MAPD_MACRO_HOLD_AIM)
+set hold_share $::env(MAPD_MACRO_HOLD_SHARE)
+set setup_floor $::env(MAPD_MACRO_SETUP_FLOOR)
+set fast_share $::env(MAPD_MACRO_FAST_SHARE)
+set skew_fast $::env(MAPD_MACRO_SKEW_FF)
 set reach [expr {$::env(MAPD_MACRO_CLOCK_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set candidates {}
 foreach item [free_tree_nets] {
@@ -150,26 +155,24 @@ foreach item [free_tree_nets] {
   }
 }
 puts "cts: [llength $candidates] pins on free clock nets to hang memory gates beside"
-foreach item $macro_gates {
-  lassign $item iterm gate
-  set registers [launch_registers $iterm]
-  if {[llength $registers] == 0} {
-    error "cts: no launching register found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+
+# Latest register clock pin at FF, by its early arrival
+set latest_fast -1e9
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set latest_fast [expr {max($latest_fast, [get_property [sta::find_pin "[string map {\\ {}} [$inst getName]]/CLK"] arrival_min_rise])}]
   }
-  set sum 0.0
-  foreach register $registers {
-    set sum [expr {$sum + [late_arrival $register CLK]}]
-  }
-  set aim [expr {$sum / [llength $registers] - $lead}]
+}
+puts [format "cts: latest register clock pin at FF %.1f ps" $latest_fast]
+# Hang a memory gate on the free clock net that brings its memory nearest the aim
+# The wire from the chosen pin to the gate adds delay that the pick does not
+# foresee, so up to four picks are tried and the best one kept.
+proc hang_gate {iterm gate aim candidates reach} {
   set clock_pin [$gate findITerm CLK]
   set macro_name [[$iterm getMTerm] getName]
   set start_arrival [late_arrival [$iterm getInst] $macro_name]
   set gate_delay [expr {$start_arrival - [late_arrival $gate CLK]}]
   lassign [$gate getLocation] gate_x gate_y
-
-  # Pick a pin, measure, and pick again with the error taken off the aim
-  # The wire from the chosen pin to the gate adds delay that the pick does
-  # not foresee, so up to four picks are tried and the best one kept.
   set correction 0.0
   set kept [list [$clock_pin getNet] $start_arrival]
   for {set attempt 0} {$attempt < 4} {incr attempt} {
@@ -208,8 +211,87 @@ foreach item $macro_gates {
     estimate_parasitics -placement
     set arrival [late_arrival [$iterm getInst] $macro_name]
   }
-  puts [format "cts: %s/%s from %.1f ps to %.1f ps on %s, aim %.1f ps (%d registers)" \
-          [[$iterm getInst] getName] $macro_name $start_arrival $arrival [[$clock_pin getNet] getName] $aim [llength $registers]]
+  return [list $start_arrival $arrival]
+}
+
+# Inputs of a memory on the side of one of its clock pins
+proc memory_inputs {iterm} {
+  set macro [$iterm getInst]
+  set clock_name [[$iterm getMTerm] getName]
+  set side [expr {$clock_name eq "clk" ? "" : [string index $clock_name 0]}]
+  set pins {}
+  foreach input [$macro getITerms] {
+    set pin_name [[$input getMTerm] getName]
+    if {[$input isInputSignal] && $pin_name ne $clock_name && [string match $side* $pin_name] && [$input getNet] ne "NULL"} {
+      lappend pins [sta::find_pin "[string map {\\ {}} [$macro getName]]/$pin_name"]
+    }
+  }
+  return $pins
+}
+
+# Slack of each input at one corner, sorted
+proc input_slacks {pins path corner} {
+  set slacks {}
+  foreach end [find_timing_paths -path_delay $path -corner $corner -to $pins \
+                 -group_path_count [llength $pins] -endpoint_path_count 1] {
+    lappend slacks [expr {1e12 * [$end slack]}]
+  }
+  return [lsort -real $slacks]
+}
+
+foreach item $macro_gates {
+  lassign $item iterm gate
+  set registers [launch_registers $iterm]
+  if {[llength $registers] == 0} {
+    error "cts: no launching register found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [late_arrival $register CLK]}]
+  }
+  set aim [expr {$sum / [llength $registers] - $lead}]
+  lassign [hang_gate $iterm $gate $aim $candidates $reach] start_arrival arrival
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  puts [format "cts: %s from %.1f ps to %.1f ps, aim %.1f ps (%d registers)" $name $start_arrival $arrival $aim [llength $registers]]
+
+  # Move the memory earlier until its inputs hold at FF
+  # The lead is judged at SS, but the memory hangs on a gate and its
+  # registers on leaf buffers, whose delays at FF are not the same share of
+  # those at SS, so each memory is timed at FF and moved earlier by what its
+  # inputs lack of the hold aim there, in SS terms. Its inputs and its gate's
+  # enable keep the setup floor at SS, and its clock pin stays within
+  # MAPD_MACRO_SKEW_FF of the latest register at FF, inside the 70 ps skew
+  # budget there. Early arrivals stand for FF, the fastest corner loaded.
+  set pins [memory_inputs $iterm]
+  set checked [concat $pins [list [sta::find_pin "[string map {\\ {}} [$gate getName]]/ENA"]]]
+  set macro_pin [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+  for {set round 0} {$round < 3} {incr round} {
+    set hold [input_slacks $pins min fast]
+    set setup [input_slacks $checked max slow]
+    set quantile [lindex $hold [expr {int([llength $hold] * $hold_share)}]]
+    set need [expr {$hold_aim - $quantile}]
+    set room [expr {[lindex $setup 0] - $setup_floor}]
+    set early [get_property $macro_pin arrival_min_rise]
+    set skew_room [expr {($early - ($latest_fast - $skew_fast)) / $fast_share}]
+    set step [expr {min($need / $fast_share, $room, $skew_room)}]
+    puts [format "cts: %s hold at FF %.1f ps (%d%% of %d inputs above it), worst setup at SS %.1f ps, FF arrival %.1f ps, step %.1f ps" \
+            $name $quantile [expr {round(100 * (1 - $hold_share))}] [llength $pins] [lindex $setup 0] $early $step]
+    if {$step < 2.0} {
+      break
+    }
+    set previous_net [[$gate findITerm CLK] getNet]
+    set aim [expr {$aim - $step}]
+    lassign [hang_gate $iterm $gate $aim $candidates $reach] previous arrival
+    set early [get_property $macro_pin arrival_min_rise]
+    if {$early < $latest_fast - $skew_fast - 2.0} {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $previous_net
+      estimate_parasitics -placement
+      puts [format "cts: %s back on %s, since the pick put it at %.1f ps at FF" $name [$previous_net getName] $early]
+      break
+    }
+    puts [format "cts: %s from %.1f ps to %.1f ps, aim %.1f ps, FF arrival %.1f ps" $name $previous $arrival $aim $early]
+  }
 }
 
 # Remove the leaf buffers that the moves left without a load

@@ -6,6 +6,11 @@ set block [ord::get_db_block]
 set eco_dir $::env(MAPD_ECO_DIR)
 file mkdir $eco_dir
 
+# Keep repair to RVT and LVT
+# SLVT is left to synthesis, which prices it by its leakage, because each
+# SLVT cell draws 30 to 70% more internal power than its RVT twin.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
 # Read the constraints again with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(MAPD_SDC)
