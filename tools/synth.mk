@@ -9,7 +9,8 @@ SYNTH_THREADS ?= 4
 
 # Libraries of the slow corner, memories last
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
-# SLVT is offered too, and the leakage price keeps it to the latest paths (5% of cells at 909 ps).
+# SLVT is offered too. Its price counts the 30 to 70% more internal power of
+# its cells as well as their leakage, which keeps it to about 1% of cells at 909 ps.
 SYNTH_VTS ?= LVT RVT SLVT
 asap7_slow = $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
              $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
@@ -22,7 +23,7 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VTS),$(call asap7_slow,$(vt))) $(MACRO_LIBS)
 # Cells left out
 # DFFHQx4 has no scan twin, SDF* come in with the scan swap, and the rest are the platform's list.
 SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
-SYNTH_LEAK_PRICE ?= 0.04
+SYNTH_LEAK_PRICE ?= 0.2
 # Aim at 92% of the period, so that the lanes' paths leave synthesis with the margin that placement spends.
 SYNTH_AIM ?= 0.92
 
