@@ -20,8 +20,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "pclk",
@@ -53,18 +53,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=burst +seed=1",
-      "+test=pauses +seed=2",
-      "+test=endstream +overrun=sustained",
-      "+test=freeze +seed=3",
-      "+test=steps",
-      "+test=neighbors +seed=4 +overrun=burst +overrun_valid=58",
-      "+test=core_reset +seed=5",
-      "+test=apb_reset +seed=6",
-      "+test=reset_sweep +seed=7",
-      "+test=highsnr +overrun=burst",
-      "+test=apb_in_reset +seed=8"
+      "+test=workload +period_ns=0.909",
+      "+test=burst +seed=1 +period_ns=0.909",
+      "+test=pauses +seed=2 +period_ns=0.909",
+      "+test=endstream +overrun=sustained +period_ns=0.909",
+      "+test=freeze +seed=3 +period_ns=0.909",
+      "+test=steps +period_ns=0.909",
+      "+test=neighbors +seed=4 +overrun=burst +overrun_valid=58 +period_ns=0.909",
+      "+test=core_reset +seed=5 +period_ns=0.909",
+      "+test=apb_reset +seed=6 +period_ns=0.909",
+      "+test=reset_sweep +seed=7 +period_ns=0.909",
+      "+test=highsnr +overrun=burst +period_ns=0.909",
+      "+test=apb_in_reset +seed=8 +period_ns=0.909"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,7 +11,7 @@ Module                    Instance             Function
 ``mapd``                  top                  Reset synchronizers, core reset tree, unit instances
 ``mapd_frontend``         ``u_frontend``       Pin registers, slicer, decision output registers at both ends
 ``mapd_ici``              ``u_ici``            ICI canceller with look-ahead of one symbol
-``mapd_cornerturn``       ``u_cornerturn``     Block cutter and dealer, LLR collection and output ordering
+``mapd_cornerturn``       ``u_cornerturn``     Block cutter and dealer, LLR collection, output ordering and the -31 clamp
 ``mapd_lane``             ``u_lane[n].lane``      Branch metrics, forward and backward ACS, LLR unit, lane control
 ``mapd_acs``              inside the lane      One array of 16 add-compare-select units
 ``mapd_branch_metric``    inside the lane      32 branch metrics of one step
