@@ -1442,11 +1442,16 @@ never larger than what keeps
 * the memory's worst input, and the enable of its own clock gate, whose
   check moves with the gate, at 20 ps of setup at SS
   (``MAPD_MACRO_SETUP_FLOOR``),
-* the memory's clock pin within 60 ps of the latest register clock pin at
-  FF, by early arrivals (``MAPD_MACRO_SKEW_FF``), inside the 70 ps skew
-  budget there.
+* the memory's clock pin no more than 10 ps ahead of the earliest
+  ``clk_core`` register at FF, by early arrivals (``MAPD_MACRO_AHEAD_FF``),
+  so that the skew at FF grows by at most 10 ps over the registers' own,
+  inside the 70 ps budget there.
 
-A pick that lands the memory earlier than that is taken back. The inputs are
+A move that leaves either floor is taken back. The first layout (run 29)
+bounded the memory by the latest register instead, at 60 ps, and that bound
+stopped every step, because the tree step's placement estimate put the
+latest register at FF 26 ps later than the routed layout does (237.7 against
+211.7 ps). The inputs are
 timed before repair, so without the hold buffers that 1.4 carries. Timed so
 on the 1.4 layout, the tenth percentile of hold at FF is -10.2 ps at the
 write side of lane 1's register file, -5.1 ps at lane 1's alpha memory,

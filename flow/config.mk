@@ -100,15 +100,15 @@ export PRE_CTS_TCL            = $(MAPD_FLOW_DIR)/cts_setup.tcl
 # that their inputs meet the 50 ps hold time without hold buffers. Each
 # memory is then moved earlier until nine inputs in ten hold 25 ps at FF,
 # as long as its inputs and its gate's enable keep 20 ps of setup at SS and
-# its clock pin stays within 60 ps of the latest register at FF. A step at
-# SS moves the memory by about 0.6 of it at FF.
+# it leads the earliest register at FF by at most 10 ps. A step at SS moves
+# the memory by about 0.6 of it at FF.
 export MAPD_MACRO_CLOCK_LEAD  = 30
 export MAPD_MACRO_CLOCK_REACH = 40
 export MAPD_MACRO_HOLD_AIM    = 25
 export MAPD_MACRO_HOLD_SHARE  = 0.1
 export MAPD_MACRO_SETUP_FLOOR = 20
 export MAPD_MACRO_FAST_SHARE  = 0.6
-export MAPD_MACRO_SKEW_FF     = 60
+export MAPD_MACRO_AHEAD_FF    = 10
 export POST_CTS_TCL           = $(MAPD_FLOW_DIR)/cts_repair.tcl
 export MAPD_CTS_DIR          ?= $(WORK_HOME)/../cts
 

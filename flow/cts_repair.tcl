@@ -142,7 +142,7 @@ set hold_aim $::env(MAPD_MACRO_HOLD_AIM)
 set hold_share $::env(MAPD_MACRO_HOLD_SHARE)
 set setup_floor $::env(MAPD_MACRO_SETUP_FLOOR)
 set fast_share $::env(MAPD_MACRO_FAST_SHARE)
-set skew_fast $::env(MAPD_MACRO_SKEW_FF)
+set ahead_fast $::env(MAPD_MACRO_AHEAD_FF)
 set reach [expr {$::env(MAPD_MACRO_CLOCK_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set candidates {}
 foreach item [free_tree_nets] {
@@ -156,14 +156,20 @@ foreach item [free_tree_nets] {
 }
 puts "cts: [llength $candidates] pins on free clock nets to hang memory gates beside"
 
-# Latest register clock pin at FF, by its early arrival
+# Earliest and latest clk_core register clock pins at FF, by their early arrivals
+set earliest_fast 1e9
 set latest_fast -1e9
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set latest_fast [expr {max($latest_fast, [get_property [sta::find_pin "[string map {\\ {}} [$inst getName]]/CLK"] arrival_min_rise])}]
+foreach pin [all_registers -rise_clock clk_core -clock_pins] {
+  if {[catch {get_property $pin arrival_min_rise} arrival]} {
+    set arrival [get_property [sta::find_pin $pin] arrival_min_rise]
   }
+  set earliest_fast [expr {min($earliest_fast, $arrival)}]
+  set latest_fast [expr {max($latest_fast, $arrival)}]
 }
-puts [format "cts: latest register clock pin at FF %.1f ps" $latest_fast]
+set memory_floor [expr {$earliest_fast - $ahead_fast}]
+puts [format "cts: clk_core register clock pins at FF from %.1f to %.1f ps, memories no earlier than %.1f ps" \
+        $earliest_fast $latest_fast $memory_floor]
+
 # Hang a memory gate on the free clock net that brings its memory nearest the aim
 # The wire from the chosen pin to the gate adds delay that the pick does not
 # foresee, so up to four picks are tried and the best one kept.
@@ -259,38 +265,47 @@ foreach item $macro_gates {
   # registers on leaf buffers, whose delays at FF are not the same share of
   # those at SS, so each memory is timed at FF and moved earlier by what its
   # inputs lack of the hold aim there, in SS terms. Its inputs and its gate's
-  # enable keep the setup floor at SS, and its clock pin stays within
-  # MAPD_MACRO_SKEW_FF of the latest register at FF, inside the 70 ps skew
-  # budget there. Early arrivals stand for FF, the fastest corner loaded.
+  # enable keep the setup floor at SS, and its clock pin leads the earliest
+  # register at FF by at most MAPD_MACRO_AHEAD_FF, so that the skew at FF
+  # grows by no more than that over the registers' own. Early arrivals stand
+  # for FF, the fastest corner loaded.
   set pins [memory_inputs $iterm]
   set checked [concat $pins [list [sta::find_pin "[string map {\\ {}} [$gate getName]]/ENA"]]]
   set macro_pin [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-  for {set round 0} {$round < 3} {incr round} {
+  set previous_net ""
+  for {set round 0} {$round < 4} {incr round} {
     set hold [input_slacks $pins min fast]
     set setup [input_slacks $checked max slow]
+    set early [get_property $macro_pin arrival_min_rise]
+    if {![llength $hold] || ![llength $setup] || ![string is double -strict $early]} {
+      puts "cts: $name has no timed inputs, so its lead stays"
+      break
+    }
+
+    # Take back a move that left the setup floor or the memory floor
+    if {$previous_net ne "" && ([lindex $setup 0] < $setup_floor || $early < $memory_floor)} {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $previous_net
+      estimate_parasitics -placement
+      puts [format "cts: %s back on %s, since the move left %.1f ps of setup at SS and %.1f ps at FF" \
+              $name [$previous_net getName] [lindex $setup 0] $early]
+      break
+    }
+
     set quantile [lindex $hold [expr {int([llength $hold] * $hold_share)}]]
     set need [expr {$hold_aim - $quantile}]
     set room [expr {[lindex $setup 0] - $setup_floor}]
-    set early [get_property $macro_pin arrival_min_rise]
-    set skew_room [expr {($early - ($latest_fast - $skew_fast)) / $fast_share}]
+    set skew_room [expr {($early - $memory_floor) / $fast_share}]
     set step [expr {min($need / $fast_share, $room, $skew_room)}]
     puts [format "cts: %s hold at FF %.1f ps (%d%% of %d inputs above it), worst setup at SS %.1f ps, FF arrival %.1f ps, step %.1f ps" \
             $name $quantile [expr {round(100 * (1 - $hold_share))}] [llength $pins] [lindex $setup 0] $early $step]
-    if {$step < 2.0} {
+    if {$step < 2.0 || $round == 3} {
       break
     }
     set previous_net [[$gate findITerm CLK] getNet]
     set aim [expr {$aim - $step}]
     lassign [hang_gate $iterm $gate $aim $candidates $reach] previous arrival
-    set early [get_property $macro_pin arrival_min_rise]
-    if {$early < $latest_fast - $skew_fast - 2.0} {
-      [$gate findITerm CLK] disconnect
-      [$gate findITerm CLK] connect $previous_net
-      estimate_parasitics -placement
-      puts [format "cts: %s back on %s, since the pick put it at %.1f ps at FF" $name [$previous_net getName] $early]
-      break
-    }
-    puts [format "cts: %s from %.1f ps to %.1f ps, aim %.1f ps, FF arrival %.1f ps" $name $previous $arrival $aim $early]
+    puts [format "cts: %s from %.1f ps to %.1f ps, aim %.1f ps" $name $previous $arrival $aim]
   }
 }
 

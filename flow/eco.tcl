@@ -6,10 +6,11 @@ set block [ord::get_db_block]
 set eco_dir $::env(MAPD_ECO_DIR)
 file mkdir $eco_dir
 
-# Keep repair to RVT and LVT
-# SLVT is left to synthesis, which prices it by its leakage, because each
-# SLVT cell draws 30 to 70% more internal power than its RVT twin.
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+# Take the cells of the other repair stages
+# The flow's list bars SLVT, which synthesis alone places, and the platform's
+# delay cells, which the ECO took at the scan inputs in run 29, where a
+# timing model of the block then missed flat timing by up to 9.4 ps.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Read the constraints again with the tree built
 set ::clock_tree_built 1
