@@ -24,6 +24,11 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VTS),$(call asap7_slow,$(vt))) $(MACRO_LIBS)
 # DFFHQx4 has no scan twin, SDF* come in with the scan swap, and the rest are the platform's list.
 SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
 SYNTH_LEAK_PRICE ?= 0.2
+# Register clock gate
+# SLVT, since RVT gates (run 29 and trial 30a) saved 0.6 mW but widened the
+# tree at FF, so that the memories could not lead their registers and hold
+# buffers rose from 2,489 to 4,320 (trial 30b against 30a).
+SYNTH_CLOCK_GATE ?= ICGx3_ASAP7_75t_SL
 # Aim at 92% of the period, so that the lanes' paths leave synthesis with the margin that placement spends.
 SYNTH_AIM ?= 0.92
 
@@ -31,7 +36,7 @@ SYNTH_AIM ?= 0.92
 SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 
 SYNTH_ENV = SYNTH_DIR=$(SYNTH_DIR) SYNTH_LANES=$(LANES) SYNTH_SDC=$(SYNTH_SDC) \
-            SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_AIM=$(SYNTH_AIM) \
+            SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_AIM=$(SYNTH_AIM) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
             SYNTH_RTL="$(SYNTH_RTL)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
 
 .PHONY: synth
@@ -40,8 +45,8 @@ synth: $(SYNTH_DIR)/mapd.v
 # Rebuild when the settings change
 $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "LANES=$(LANES) VTS=$(SYNTH_VTS) LEAK=$(SYNTH_LEAK_PRICE) AIM=$(SYNTH_AIM) DONT_USE=$(SYNTH_DONT_USE)" | cmp -s - $@ || \
-	    echo "LANES=$(LANES) VTS=$(SYNTH_VTS) LEAK=$(SYNTH_LEAK_PRICE) AIM=$(SYNTH_AIM) DONT_USE=$(SYNTH_DONT_USE)" > $@
+	@echo "LANES=$(LANES) VTS=$(SYNTH_VTS) LEAK=$(SYNTH_LEAK_PRICE) AIM=$(SYNTH_AIM) GATE=$(SYNTH_CLOCK_GATE) DONT_USE=$(SYNTH_DONT_USE)" | cmp -s - $@ || \
+	    echo "LANES=$(LANES) VTS=$(SYNTH_VTS) LEAK=$(SYNTH_LEAK_PRICE) AIM=$(SYNTH_AIM) GATE=$(SYNTH_CLOCK_GATE) DONT_USE=$(SYNTH_DONT_USE)" > $@
 
 # Redo synthesis when the content of its inputs changes, not their dates
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk $(SYNTH_DIR)/settings.txt

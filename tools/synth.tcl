@@ -31,9 +31,7 @@ set_thread_count $::env(SYNTH_THREADS)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Gate the clocks of registers that share an enable
-# The gates are RVT, which saves about 0.6 mW at 1.1 GHz against SLVT for
-# about 18 ps more on each gated branch, which the tree balances.
-set_clock_gating -cells ICGx3_ASAP7_75t_R -min_bits 4 -max_bits 16 -except {*_acs/state_metrics*}
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 4 -max_bits 16 -except {*_acs/state_metrics*}
 
 # Build
 puts "synth: synthesizing"
