@@ -159,7 +159,8 @@ proc move_hold_loads {skipped hold_margin setup_window} {
     }
 
     # Remove a chain that drives nothing now
-    if {[llength [input_loads $end_net]] == 0} {
+    # A chain in front of an output port drives the port alone, and stays.
+    if {[llength [input_loads $end_net]] == 0 && [llength [$end_net getBTerms]] == 0} {
       foreach buffer [lreverse $chain] {
         dict set gone [$buffer getName] 1
         set output [[$buffer findITerm Y] getNet]
