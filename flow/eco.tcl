@@ -179,6 +179,48 @@ set figures $before
 set original [cell_records]
 puts "eco: before [figures_text $before]"
 
+# Buffer each input port that repair left on the logic
+# Setup repair may take a port's buffer out while it buffers the net anew,
+# as it did at apb_paddr[8] in run 33, so a port whose net reaches a pin of
+# a cell other than a buffer gets a buffer in the row at its pin again.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set loads [input_loads $net]
+    set bare 0
+    foreach iterm $loads {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set pins [lmap iterm $loads {sta::db_to_sta_pin $iterm}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -buffer_name port_buffer -net_name port_buffer_net
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[string match port_buffer* [$inst getName]]} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set width [[$inst getMaster] getWidth]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {[$box yMin] < ([$core yMin] + [$core yMax]) / 2 ? [$core yMin] : [$core yMax] - [[$inst getMaster] getHeight]}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
+    }
+    puts "eco: [$bterm getName] buffered again at its pin"
+    incr added
+  }
+  return $added
+}
+
 # Repair in rounds until nothing is left to fix
 # Slew, capacitance and fanout are repaired on the extracted wires, mostly by
 # sizing. Setup and hold are repaired on global routes, which the cells they
@@ -225,6 +267,8 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_timing -hold -hold_margin $hold_margin
     move_hold_loads $cells $hold_margin $setup_window
   }
+
+  buffer_bare_ports
 
   # Legalize only new and resized cells
   source [file join [file dirname [info script]] group_cells.tcl]

@@ -4,9 +4,7 @@
 # run 32 up to 72 um from the pin, and the boundary driver of the port then
 # drives that whole wire, which the block's timing model reads up to 6 ps off
 # flat timing. Each port buffer is therefore put in the row at its pin
-# before legalizing, and drives the wire to the register itself. It is also
-# kept from repair, which in run 33 took one out while buffering its net
-# anew and left the port on the logic.
+# before legalizing, and drives the wire to the register itself.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
@@ -40,7 +38,6 @@ foreach inst [$block getInsts] {
   set distance [expr {(abs($old_x - $x) + abs($old_y - $y)) / double([$block getDbUnitsPerMicron])}]
   set farthest [expr {max($farthest, $distance)}]
   $inst setLocation $x $y
-  $inst setDoNotTouch 1
   incr moved
 }
 puts [format "ports: %d port buffers put beside their pins, the farthest moved %.1f um" $moved $farthest]
