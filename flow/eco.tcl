@@ -183,6 +183,7 @@ puts "eco: before [figures_text $before]"
 # Setup repair may take a port's buffer out while it buffers the net anew,
 # as it did at apb_paddr[8] in run 33, so a port whose net reaches a pin of
 # a cell other than a buffer gets a buffer in the row at its pin again.
+# The layout of the release needs none.
 proc buffer_bare_ports {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
