@@ -627,3 +627,14 @@ the trellis in SLVT keeps +5.8 ps on a scan hop. The crossings keep
 +681.5 ps and the reset bounds +541.5 ps, and scan shift keeps 9.56 ns on
 its worst hop. The insertion budget's derivation counted the variation twice,
 which errs on the safe side, and the plan was restated.
+
+Two fixes were changed again by the layout runs after the review. The bound of
+S1 was first taken from the latest register, and the tree step's estimate put
+that register 26 ps later than the routed layout does, so no memory moved in
+run 29; the bound now takes the earliest ``clk_core`` register. The RVT
+clock gates of S3 saved 0.6 mW but widened the tree at FF, and the layouts
+with them kept 4,320 hold buffers against 2,489 with SLVT gates (trials 30a
+and 30b), so the gates stay SLVT, and the power goal is met at 86.8 mW
+without them. The target of S7, 312 hold buffers on memory inputs, was
+missed by every layout (767 at best) and stands open (run record "Release
+2.0").

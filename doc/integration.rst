@@ -3,10 +3,65 @@ MAPD integration notes
 
 These notes are for you if you place ``mapd`` in the receiver. The block is
 one of 48 slices along the spine, one for each subcarrier and polarization,
-and each slice talks only to the spine, the FEC and its two neighbors. The
-figures below come from whole sign-off run 22 (release 1.3) and the hand-off
-views of its layout, unless a row names another run. Release 1.4 changes
-them by less than a picosecond at the ports (run 25).
+and each slice talks only to the spine, the FEC and its two neighbors.
+Release 2.0 is the 1.1 GHz grade of the block, and its figures stand in the
+first section below. The later sections keep the figures of whole sign-off
+run 22 (release 1.3) and the hand-off views of its layout, unless a row
+names another run, and hold for the 1.0 GHz releases.
+
+Release 2.0
+-----------
+
+Release 2.0 runs ``clk_core`` at 909 ps (1.1 GHz) at SS, with the function of
+release 1.4 (LLRs on ``llr_data`` in -31 to +31). It keeps the ports, pin
+shapes, pin order and outline of release 1.4: ``make signoff`` compares the
+hand-off abstract with a committed record of 1.4's abstract, and its outline,
+origin and every pin's direction, use, layer and shape are equal. The block
+drops into the same place on the spine, with the same bump model, resets,
+register map and neighbor connections. ``pclk`` stays at 200 MHz and scan
+shift at 10 ns.
+
+The port budgets keep their absolute values, so every path inside the block
+has 91 ps less than at 1.0 GHz, and the top level gets the rest of the
+shorter period:
+
+=======================================  ==============  ==================  ==================
+Ports                                    Budget outside  Inside at 1.0 GHz   Inside at 1.1 GHz
+=======================================  ==============  ==================  ==================
+``spine_*`` inputs                       450 ps          550 ps              459 ps
+``*_dec_in*`` inputs                     550 ps          450 ps              359 ps
+``*_dec_out*`` outputs                   550 ps          450 ps              359 ps
+``llr_*`` outputs                        400 ps          600 ps              509 ps
+APB                                      2.5 ns          2.5 ns              2.5 ns
+=======================================  ==============  ==================  ==================
+
+A decision path between two slices uses 359 ps in each, and leaves the top
+level 191 ps of the 909 ps period for its wire (100 ps at 1.0 GHz). What you
+change at the top level for the 1.1 GHz grade:
+
+* the SDC: ``clk_core`` at 909 ps, with the clock crossings and the reset
+  pins bounded by 909 ps;
+* the power budget: the block draws 86.8 mW at the workload at 1.1 GHz
+  (79.5 mW in release 1.4), against its 88 mW budget;
+* the timing models: read the 2.0 models of both corners, ``mapd_ss.lib``
+  and ``mapd_ff.lib``, each written in a session of its own at 909 ps; the
+  1.0 GHz models do not serve the faster clock;
+* the clock tree: balance the slices to the new mean arrival at the port
+  registers.
+
+========================================================  ==========================  ==========================
+Figure (sign-off and hand-off views)                      1.4 (run 25)                2.0 (run 36)
+========================================================  ==========================  ==========================
+Pins, pin order, outline, abstract                        as frozen                   equal to 1.4's
+``clk_core`` period                                       1000 ps                     909 ps
+``clk_core`` insertion delay at SS                        249.4 to 318.6 ps           238.8 to 326.6 ps
+``clk_core`` mean arrival at port registers, SS and FF    282.7 ps, 174.4 ps          292.4 ps, 179.8 ps
+Port-register skew, worst                                 16.9 ps                     14.4 ps
+Timing models against flat timing                         within 4.6 ps               within 5.96 ps (5 ps but one port)
+Static IR drop, VDD and VSS                               1.29%, 1.05%                1.14%, 1.25%
+Power at the workload                                     79.5 mW                     86.8 mW
+========================================================  ==========================  ==========================
+
 
 Release 1.4
 -----------
@@ -222,8 +277,8 @@ Figure                                             SS                 FF
 Port-register skew from the mean, worst register   16.9 ps
 =================================================  =================  =================
 
-``clk_core`` runs at 1.0 GHz and ``pclk`` at 200 MHz, asynchronous to each
-other. In scan shift both run at 10 ns.
+``clk_core`` runs at 1.0 GHz in releases 1.0 to 1.4 and at 1.1 GHz in
+release 2.0, and ``pclk`` at 200 MHz, asynchronous to each other. In scan shift both run at 10 ns.
 
 Neighbor connections and latency
 --------------------------------

@@ -524,8 +524,8 @@ gates. The RTL stays as frozen, because the enables are already the RTL's own,
 and because gates written by hand in the RTL would stand on each of about 300
 banks in frozen units. The equivalence checks prove the gated netlist with the
 synthesis hints, which name the register behind each gate. Each gate is an
-``ICGx3_ASAP7_75t_SL`` up to release 1.4 and an ``ICGx3_ASAP7_75t_R`` from
-release 2.0 (see "Speed grade 1.1 GHz"). Synthesis ties its test enable low, and the scan swap
+``ICGx3_ASAP7_75t_SL``. Release 2.0 tried RVT gates and kept SLVT (see
+"Speed grade 1.1 GHz"). Synthesis ties its test enable low, and the scan swap
 of the flow connects it to ``scan_en``, so every gate is open during shift and
 every flip-flop stays on its chain.
 
@@ -1415,9 +1415,9 @@ Clock tree and memory lead
 The tree stays as in release 1.3: LVT buffers from ``BUFx4`` up with a
 ``BUFx24`` root, clusters of at most 24 sinks within 20 um, a 48 ps slew
 aim, the evening step, and the memory clock gates raised to ``ICGx8DC``.
-The register clock gates are RVT from release 2.0 (SLVT before, see "Power
-and IR drop"), which adds about 18 ps at SS to each gated branch, and the
-tree balances the free branches against them. Its targets at 909 ps are
+The plan took the register clock gates to RVT (see "Power and IR drop"),
+which adds about 18 ps at SS to each gated branch, for the tree to balance;
+the layouts kept SLVT gates (see "Layout at 909 ps"). Its targets at 909 ps are
 those of "Clock tree", except that port registers are held within 45 ps of
 the mean arrival at FF, inside sign-off's limit of 5% of the period
 (45.5 ps): insertion at most 380 ps at SS, port registers within 40 ps at
@@ -1502,23 +1502,23 @@ Power at the workload scales with the clock, except leakage, and the
 memories' estimates are 4.4 and 2.2 mW at 1.1 GHz. From the per-instance
 report of release 1.4 at TT:
 
-====================================  ===========  ==============
-Part                                  1.4 at       2.0 at 1.1 GHz,
-                                      1.0 GHz (mW) planned (mW)
-====================================  ===========  ==============
-Memories, Liberty (1.16 of leakage)   15.3         16.7
-Memories, estimates                   28.0         30.8
-Flip-flops                            17.4         19.1
-Clock tree buffers                    8.0          8.8
-Register clock gates                  1.6          1.8
-Hold buffers                          0.3          0.2
-Inverters                             2.5          2.8
-Other logic and buffers               6.4          7.0
-Threshold swaps (LVT, SLVT)           \-           0.3
-Register clock gates in RVT           \-           -0.6
-Spare cells                           0.2          0.2
-Block                                 79.5         87.1
-====================================  ===========  ==============
+====================================  ============  ===============
+Part                                  1.4 at        2.0 at 1.1 GHz,
+                                      1.0 GHz (mW)  planned (mW)
+====================================  ============  ===============
+Memories, Liberty (1.16 of leakage)   15.3          16.7
+Memories, estimates                   28.0          30.8
+Flip-flops                            17.4          19.1
+Clock tree buffers                    8.0           8.8
+Register clock gates                  1.6           1.8
+Hold buffers                          0.3           0.2
+Inverters                             2.5           2.8
+Other logic and buffers               6.4           7.0
+Threshold swaps (LVT, SLVT)           \-            0.3
+Register clock gates in RVT           \-            -0.6
+Spare cells                           0.2           0.2
+Block                                 79.5          87.1
+====================================  ============  ===============
 
 The parts are rounded, and the block's figure is sign-off's.
 
@@ -1567,3 +1567,42 @@ release 1.4's abstract (``flow/abstract_1_4.txt``). A target that three
 different, well-founded attempts miss stays in ``signoff/pending`` with its
 best figure and cause, and for the period that is the shortest period at
 which the layout closes.
+
+Layout at 909 ps
+^^^^^^^^^^^^^^^^
+
+The layout closes at 909 ps. Whole run 36 gives SIGNOFF PASS with setup
++37.4 ps at SS and hold +5.8 ps at FF, 86.8 mW at the workload and
+14.4 ps of port-register skew. Three things differ from the plan as reviewed:
+
+* The memory lead is bounded by the earliest ``clk_core`` register at FF, not
+  the latest (see above).
+* The register clock gates stay SLVT. With RVT gates the tree builder put a
+  buffer behind about 600 more gates and the gated branches came later, so
+  the memories could not lead their registers, and the layouts kept 4,320
+  hold buffers against 2,489 with SLVT gates. The power goal is met without
+  the saving, because the block draws 86.8 mW against the planned 87.1 mW.
+* The routed layout's repair takes the flow's cell list, without the
+  platform's delay cells, and buffers again any input port that repair left
+  on the logic.
+
+The target of 312 hold buffers on memory inputs is missed (767, against
+1,247 in 1.3). A memory input's own delay is 62.5 ps at the median, which
+leaves about 4 ps over the 50 ps hold time and the 8 ps uncertainty, and the
+memory would have to lead its write registers at FF by about 20 ps more than
+the 70 ps skew budget there leaves, so the figure rests on the tree's skew
+at FF (62.6 ps). The run record "Release 2.0" gives every run.
+
+====================================  ===============  ===============
+Figure                                Plan             Run 36
+====================================  ===============  ===============
+Setup at SS                           slack >= 0       +37.4 ps
+SLVT cells                            at most 10%      1.3%
+LVT cells                             about 10%        12.5%
+Power at the workload                 87.1 mW          86.8 mW
+Hold buffers                          about 2,000      2,490
+Hold buffers on memory inputs         at most 312      767
+Clock insertion at SS                 at most 380 ps   326.6 ps
+Static IR drop, VDD and VSS           1.42%, 1.16%     1.14%, 1.25%
+====================================  ===============  ===============
+

@@ -95,6 +95,25 @@ Run    Record                          Commit     Stage reached    WNS (ps)  TNS
                                                   sign-off
 27     ``14_release_1_4.rst``          b1c8c88    ECO, release     +38.6     0         +10.3    0         0      53,897
                                                   sign-off
+20a    ``15_release_2_0.rst``          8920ddb    1.4 layout,      -52.4     -6149     +10.3    n/a       n/a    53,897
+                                                  timing at 909
+28     ``15_release_2_0.rst``          4d7f398    GDS, sign-off    +29.8     0         +9.8     0         n/a    53,897
+                                                  stopped
+29     ``15_release_2_0.rst``          9e47ab8    GDS, sign-off    +43.8     0         +11.2    0         0      53,897
+30a    ``15_release_2_0.rst``          scratch    GDS, own checks  +25.8     0         +2.1     0         n/a    53,897
+30b    ``15_release_2_0.rst``          scratch    GDS, own checks  +27.7     0         +11.9    0         n/a    53,897
+30c    ``15_release_2_0.rst``          scratch    GDS, own checks  +27.8     0         +9.6     0         n/a    53,897
+31     ``15_release_2_0.rst``          223b927    GDS, sign-off    n/a       n/a       n/a      0         n/a    53,897
+                                                  stopped
+32     ``15_release_2_0.rst``          93743d0    GDS, sign-off    +37.4     0         +5.8     0         0      53,897
+33     ``15_release_2_0.rst``          a0df3da    GDS, sign-off    +24.6     0         +13.9    0         n/a    53,897
+                                                  stopped
+34     ``15_release_2_0.rst``          4b44abc    GDS, sign-off    -99.2     -575.2    n/a      0         n/a    53,897
+                                                  stopped
+35     ``15_release_2_0.rst``          051ab80    GDS, sign-off    +31.6     0         +12.9    0         0      53,897
+36     ``15_release_2_0.rst``          f1e9005    GDS, sign-off    +37.4     0         +5.8     0         0      53,897
+37     ``15_release_2_0.rst``          03c7b17    GDS, release     RUN37S    0         RUN37H   0         0      53,897
+                                                  sign-off
 =====  ==============================  =========  ===============  ========  ========  =======  ========  =====  ==========
 
 Run 2's slack is the synthesis tool's own path report with ideal clocks and no
@@ -151,4 +170,16 @@ without ``--record``). Overflow is the ECO router's. Run 25 is the whole
 sign-off run of release 1.4 whose figures ``runs/signoff.csv`` holds under
 ``mapd-metal``, and runs 26 and 27 its release runs from clean clones, the
 second at the commit that adds the lane flag proof and the last scripts.
+
+Run 20a is sign-off's timing group alone on the final layout of release 1.4
+with the constraints at 909 ps, the starting point of release 2.0. Runs 28 to
+36 are the layouts of release 2.0 at 909 ps, each from an empty or partly
+rebuilt build with the working tree of its commit. Setup and hold are
+sign-off's where the sign-off command reached ``slack``, and else the flow's
+figures after the routed layout's repair (28, 30a to 30c, 33 before it was
+stopped). Run 31 stopped at ``equiv`` before its timing. Trials 30a to 30c
+ran to GDS in scratch build folders with the own checks but no sign-off.
+Run 36 is the whole sign-off run of release 2.0 whose figures
+``runs/signoff.csv`` holds under ``mapd-fast``, and run 37 its release run
+from a clean clone.
 

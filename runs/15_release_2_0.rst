@@ -1,0 +1,307 @@
+Release 2.0
+===========
+
+Release 2.0 closes the block at 1.1 GHz (``clk_core`` at 909 ps) with the
+function of release 1.4, in the outline and with the pins of release 1.4.
+This record gives the timing of the 1.4 layout at 909 ps that the plan
+started from, the layout runs at 909 ps (28 to 33, with the trials 30a to
+30c), release run 37, and 1.4 and 2.0 side by side.
+
+Release 1.4 at 909 ps
+---------------------
+
+Sign-off's timing group alone, on the final layout of release 1.4 with the
+constraints at 909 ps (a scratch configuration, commit 8920ddb), failed setup
+at SS at 363 of 48,163 endpoints, by -52.4 ps at worst and -6.15 ns in all,
+and passed hold at SS and FF and the ``shift`` mode. ``scripts/path_classes.py
+--failing`` sorted the endpoints:
+
+.. code-block:: text
+
+     max: 363 failing endpoints
+     class                           endpoints    failing    TNS (ps)  worst (ps)
+     backward ACS recursion                719        115     -2200.3       -52.4
+     backward branch metric               1023         74     -1468.7       -45.6
+     forward ACS recursion                 614         55      -852.6       -42.3
+     forward branch metric                1022         70     -1000.3       -34.6
+     forward metric to ACS                 343         48      -613.4       -32.0
+     other                               36766          1       -14.0       -14.0
+     *_dec_in* inputs                       10          0         0.0        34.0
+     SRAM inputs                          1888          0         0.0        46.9
+
+The one "other" endpoint is ``llr_data[12]`` behind the LLR clamp's five spare
+gates. The specification's plan ("Speed grade 1.1 GHz") gives the whole table
+and the stage delays taken from the worst pair.
+
+Layout runs at 909 ps
+---------------------
+
+=====  ===================================================  ====================================================
+Run    Change                                               Result
+=====  ===================================================  ====================================================
+28     First layout at 909 ps: synthesis aiming at 92%,     Flow's ECO: setup +29.8 ps, hold +9.8 ps at FF.
+       SLVT priced at 0.2 and barred from repair, RVT       Sign-off stopped at ``power``: the workload ran
+       register clock gates, the memory lead from FF        ``clk_core`` at 1 ns; the run then ended on a full
+       bounded by the latest register                       disk
+29     Every bench run at 909 ps                            SIGNOFF FAIL on ``record`` alone (no row yet):
+                                                            setup +43.8 ps, hold +11.2 ps, 86.7 mW. Own checks:
+                                                            1,866 hold buffers on memory inputs (limit 312),
+                                                            views 9.4 ps off flat timing at seven scan inputs
+30a    Memory lead bounded by the earliest register, ECO    1,569 memory-input buffers, 4,320 in all, FF skew
+       on the flow's cell list (no platform delay cells)    64.4 ps, the ECO's hold +2.1 ps
+30b    30a with SLVT register clock gates                   767 memory-input buffers, 2,489 in all, FF skew
+                                                            62.6 ps, the ECO's hold +11.9 ps
+30c    30a with a hold margin of 10 ps in placement and     1,565 memory-input buffers, 3,659 in all
+       the tree step
+31     30b as a whole run with ``--record``                 Stopped: ``equiv`` found the port
+                                                            ``left_dec_out[3]`` gone from the final netlist
+32     The ECO keeps a hold chain that drives a port        SIGNOFF PASS (``--record``): setup +37.4 ps, hold
+                                                            +5.8 ps, 86.8 mW. Views 6.0 ps off flat timing at
+                                                            ``spine_data[2]``; 767 memory-input buffers
+33     Port buffers put at their pins before detailed       Stopped: ``electrical`` found ``apb_paddr[8]`` on
+       placement                                            logic with no buffer
+34     Port buffers kept from repair                        Stopped: setup -99.2 ps at ``left_dec_in[1]``, nine
+                                                            endpoints
+35     Repair free on the port buffers again, and the       SIGNOFF PASS (``--record``): setup +31.6 ps, hold
+       ECO buffers a bare port at its pin                   +12.9 ps, 86.4 mW. Views 8.4 ps off flat timing at
+                                                            three APB inputs; 1,567 memory-input buffers
+36     Port buffers left where placement puts them, the     SIGNOFF PASS (``--record``): the layout of run 32
+       ECO's port step kept; whole run with ``--record``    with one more buffer; views at ``spine_data[2]``
+                                                            and the memory-input buffers (767) open
+37     Release run of the landing commit in a clean clone   RUN37
+=====  ===================================================  ====================================================
+
+Trials 30a to 30c ran the flow to GDS in scratch build folders from the
+working tree of commit f4846f2, with the hand-off extraction, the clock tree
+and hold-class checks, and the targets check, but no sign-off run.
+
+Run 28: the bench's clock
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench takes its ``clk_core`` period from ``+period_ns`` and runs at 1 ns
+without it, so the power check refused the workload's activity:
+
+.. code-block:: text
+
+   FAIL  power        3 of 4 items passed, 746 s
+           fail period/clk_core: the workload test=workload runs clk_core at 1 ns, and the mode
+           func signs it off at 0.909 ns; pass the bench that period in power.workload
+
+Every bench run in ``design.json`` now passes ``+period_ns=0.909``, and the
+design's clock is 0.909 ns. The bench's cycle counts are those of 1.4 except
+where the APB side, at the same 5 ns ``pclk``, takes more core cycles
+(5,473 against 5,365 cycles in the workload run). The sign-off folder then
+filled the disk, and the run ended without its last checks.
+
+Run 29 and trials 30a to 30c: the memory lead
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In run 29 the bound of the review's finding S1 stopped every step of the
+memory lead. The tree step put the latest register at 237.7 ps at FF, 26 ps
+later than the routed layout does (211.7 ps), so every memory was already
+more than 60 ps ahead of it:
+
+.. code-block:: text
+
+   cts: latest register clock pin at FF 237.7 ps
+   cts: u_lane\[1\].lane.u_alpha.u_macro/clk hold at FF 18.5 ps (90% of 264 inputs above it),
+        worst setup at SS 180.6 ps, FF arrival 160.9 ps, step -27.9 ps
+
+The memories then kept 1,866 hold buffers (1,247 in 1.3). The bound now
+takes the earliest ``clk_core`` register instead (the memory may lead it by
+10 ps at FF). A first try of that bound took the earliest register of
+either clock, a ``pclk`` one at 83.1 ps, and let the lane 2 register file's
+write clock fall to 91.2 ps at FF. It was stopped and corrected to
+``clk_core`` registers, and a move that leaves either floor is now taken
+back. The trials then compared three causes:
+
+===============================  ==========  ==========  ==========  ===========
+Figure, final layout at FF       30a         30b         30c         Run 29
+===============================  ==========  ==========  ==========  ===========
+Register clock gates             RVT         SLVT        RVT         RVT
+Hold margin, placement and tree  20 ps       20 ps       10 ps       20 ps
+Hold buffers on memory inputs    1,569       767         1,565       1,866
+Hold buffers in all              4,320       2,489       3,659       4,400
+Median memory minus register     14.2 ps     10.5 ps     13.9 ps     21.5 ps
+clock (hold check)
+Skew over every sink             64.4 ps     62.6 ps     64.7 ps     59.3 ps
+Clock tree buffers               2,183       1,529       2,183       2,183
+===============================  ==========  ==========  ==========  ===========
+
+The RVT gates, which the plan took for 0.6 mW, are weaker than the SLVT
+ones, so the tree builder put a buffer behind many more gates (about 600
+more tree buffers) and the gated branches came later, which left the
+memories no room to lead their registers at FF. Back in SLVT, the memory
+lead took most memories 10 to 30 ps earlier at SS, and the memory-input
+buffers fell to 767, 39% under release 1.3. The hold margin did not matter
+for them. None of the three reached the target of a quarter of 1.3's count
+(312): a memory input's own delay is 62.5 ps at the median against the 50 ps
+hold time and the 8 ps uncertainty, and the memory would have to lead its
+write registers at FF by about 20 ps more than the 70 ps skew budget at FF
+leaves. The miss stands in ``signoff/pending`` with its figure and cause.
+
+The ECO of run 29 had also taken the platform's delay cells (``HB2xp67``,
+1,463 of them), seven of them right at scan inputs, where the timing model
+then read up to 9.4 ps off flat timing:
+
+.. code-block:: text
+
+   check-views: FAIL ss setup scan_*       32 ports, worst flat   110.62 ps, model   110.15 ps,
+                widest gap -9.43 ps at scan_in[8] (within 5)
+
+The ECO now takes the flow's cell list, as placement and the tree step do,
+and the scan inputs agree within 2.6 ps.
+
+Run 31: a lost port
+^^^^^^^^^^^^^^^^^^^
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 153 s
+           fail ports: only in the synthesised netlist: left_dec_out[3]
+
+The ECO's hold repair had put a buffer chain between the output buffer of
+``left_dec_out[3]`` and the port. The step that takes setup-critical loads off
+hold chains counted only cell pins as loads, found the chain driving nothing
+and removed it with its net, which took the port with it. A chain that drives
+a port now stays. The layouts before run 31 had no hold chain at an output
+port.
+
+Run 32: a port buffer far from its pin
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. code-block:: text
+
+   check-views: FAIL ff spine_data[2] hold slack 25.64 ps in the model, 19.80 ps flat
+   check-views: FAIL ff hold  spine_*      41 ports, worst flat     7.34 ps, model     8.15 ps,
+                widest gap +5.84 ps at spine_data[2] (within 5)
+
+The input buffer of ``spine_data[2]`` stood 72 um from its pin, next to its
+register, so the boundary driver of the port drove the whole wire, which the
+model's tables do not follow. Before detailed placement each port buffer is
+now put in the row at its pin (``flow/port_buffers.tcl``), and drives the
+wire itself.
+
+Run 33: a port buffer taken out
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 249 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: apb_paddr[8]
+
+With the port buffers at their pins, the tree step's setup repair buffered
+the net of ``apb_paddr[8]`` anew and took its input buffer out, so the port
+drove the logic itself. The port buffers are now marked do-not-touch once
+they stand at their pins.
+
+Runs 34 and 35: port buffers at their pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Kept from repair, a port buffer at its pin could not be sized for the long
+wire to its register, and the decision inputs, whose inside budget is the
+tightest (about 260 ps), missed setup:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 233 s
+           fail setup/func/SS: -0.099192 ns (at least 0), left_dec_in[1] to
+           u_frontend.left_decision[1]$_DFF_P_/D; 9 of 48163 endpoints miss, by 0.5752 ns in all
+
+With repair free on them again and the ECO buffering any input port that
+repair left on the logic (``apb_paddr[8]`` and ``spine_valid`` in run 35),
+run 35 passed sign-off, but the views check then failed at three APB inputs
+by up to 8.4 ps, and the memory inputs kept 1,567 hold buffers. Moving the
+buffers had made both worse, so they stay where placement puts them, and the
+release layout is that of run 32 with the ECO's port step, which in run 36
+put one ``BUFx2`` in front of the chain inverter at ``scan_in[5]``.
+
+Run 36: the release layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run 36 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` at commit
+f1e9005, from the flow's stages that its inputs changed:
+
+.. code-block:: text
+
+   figures: bench_llrs_per_cycle=3.5 bench_cycles=5473 synth_cells=74503 ... power_mw=86.796
+            period_ns=0.909 setup_slack_ns=0.037431 hold_slack_ns=0.005839 ...
+   SIGNOFF PASS mapd-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: command exit 0, hand-off exit 2, own checks exit 2, abstract exit 0
+
+The two own misses are the views at ``spine_data[2]`` (5.33 to 5.96 ps
+against 5 ps) and 767 hold buffers on memory inputs against 312; every other
+own check passed, and the abstract's pins and outline equal release 1.4's.
+Hold buffers by class at FF (``make hold-check``):
+
+.. code-block:: text
+
+   Class                                   Buffers  func  shift  both  margin  met  Skew (ps)  Own (ps)
+   register into memory                    767      133   0      0     531     103  10.5       62.5
+   scan hop between chain neighbours       800      0     62     2     731     5    28.7       37.9
+   register into register, two gates       419      14    0      0     269     136  37.0       50.2
+   register into register, gated and free  296      25    0      0     208     63   35.9       50.6
+   register into register, free tree       95       0     0      0     51      44   34.6       58.4
+   port                                    77       72    0      0     5       0    n/a        n/a
+   scan input from its port                35       0     35     0     0       0    n/a        n/a
+   All                                     2489     246   97     2     1792    352
+
+(Trial 30b's table; run 36 differs by the one buffer at ``scan_in[5]``.)
+
+Release 1.4 and 2.0
+-------------------
+
+The classes are those of ``scripts/path_classes.py --failing`` on each run's
+sign-off folder.
+
+=============================================  ========================  ========================
+Figure                                         1.4 (run 25, 1.0 GHz)     2.0 (run 36, 1.1 GHz)
+=============================================  ========================  ========================
+Period                                         1000 ps                   909 ps
+Setup at SS, worst                             +38.6 ps                  +37.4 ps
+Setup at SS by class, forward and backward
+  ACS recursion                                +48.7, +38.6 ps           +37.4, +75.3 ps
+  Branch metric                                +56.4, +45.4 ps           +40.0, +50.8 ps
+  Metric to ACS                                +59.0, +198.4 ps          +39.5, +113.9 ps
+Setup at SS, decisions in and out              +125.0, +209.3 ps         +109.4, +130.8 ps
+Setup at SS, memory inputs                     +137.9 ps                 +93.1 ps
+Hold at FF, at SS                              +10.3 ps, +38.6 ps        +5.8 ps, +22.3 ps
+Cells, synthesized                             73,798                    74,503
+Standard cells placed (with 840 spares)        84,075                    83,672
+Cells by threshold voltage, RVT/LVT/SLVT       90.3%, 7.7%, 2.1%         86.2%, 12.5%, 1.3%
+Flip-flops in LVT or SLVT                      210                       392
+Clock gates, clock tree buffers                967 SLVT, 1,557 LVT       967 SLVT, 1,529 LVT
+Hold buffers                                   2,854                     2,490
+Hold buffers on memory inputs                  1,247                     767
+Clock insertion at SS, skew at SS and FF       318.6 ps, 69.2, 51.0 ps   326.6 ps, 87.8, 62.6 ps
+Port-register skew                             16.9 ps                   14.4 ps
+Power at the workload                          79.5 mW                   86.8 mW
+  Macros with the estimates                    43.3 mW                   47.2 mW
+  Flip-flops                                   17.4 mW                   19.0 mW
+  Clock tree buffers                           8.0 mW                    9.0 mW
+  Register clock gates                         1.6 mW                    1.7 mW
+  Hold buffers                                 0.3 mW                    0.3 mW
+  Inverters                                    2.5 mW                    2.4 mW
+  Other logic and buffers                      6.4 mW                    7.1 mW
+  Spare cells                                  0.2 mW                    0.2 mW
+  Leakage, all parts                           1.22 mW                   1.22 mW
+Static IR drop, VDD and VSS                    1.29%, 1.05%              1.14%, 1.25%
+Wire length                                    651,316 um                633,841 um
+=============================================  ========================  ========================
+
+Power rose by 7.3 mW, close to the 10% of the clock: the dynamic parts scale
+with the period, and leakage stays at 1.22 mW, nearly all of it the memories'
+(1.16 mW). LVT cells take 12.5% of the layout, in the lanes' trellis at about
+15% of each lane's cells, and SLVT only the 839 cells that synthesis placed,
+fewer where repair swapped them back.
+
+Not run
+-------
+
+``make change`` and ``make metal`` take the final layout of 2.0, and neither
+was run on it in this release. The handoff check and the memory-input target
+stand open in ``signoff/pending``. No trial tested a memory lead beyond 10 ps
+ahead of the earliest register, which the 70 ps skew budget at FF leaves no
+room for. The flow's determinism was not checked at another thread count at
+909 ps.
+
