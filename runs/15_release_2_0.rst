@@ -68,7 +68,8 @@ Run    Change                                               Result
 36     Port buffers left where placement puts them, the     SIGNOFF PASS (``--record``): the layout of run 32
        ECO's port step kept; whole run with ``--record``    with one more buffer; views at ``spine_data[2]``
                                                             and the memory-input buffers (767) open
-37     Release run of the landing commit in a clean clone   RUN37
+37     Release run of commit 03c7b17 in a clean clone,      SIGNOFF PASS with the release bars, 29 passed with
+       empty build, ``--release``                           lock and record; the layout of run 36
 =====  ===================================================  ====================================================
 
 Trials 30a to 30c ran the flow to GDS in scratch build folders from the
@@ -247,6 +248,27 @@ Hold buffers by class at FF (``make hold-check``):
    All                                     2489     246   97     2     1792    352
 
 (Trial 30b's table; run 36 differs by the one buffer at ``scan_in[5]``.)
+
+Run 37: the release run
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Run 37 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` from an empty
+build in a clean clone of commit 03c7b17, beside the lock, with an empty
+HOME, with both own rows in ``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mapd-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its final DEF and GDS equal run 36's (MD5 bf316dbc and a97d4eb6), and so do
+its figures. The hand-off check fails at ``spine_data[2]`` alone (8 failures,
+5.33 to 5.96 ps), the own checks pass but ``hold-check`` (767 against 312),
+and the abstract's pins and outline equal release 1.4's record:
+
+.. code-block:: text
+
+   signoff: command exit 0, hand-off exit 2, own checks exit 2, abstract exit 0
 
 Release 1.4 and 2.0
 -------------------

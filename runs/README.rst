@@ -112,7 +112,7 @@ Run    Record                          Commit     Stage reached    WNS (ps)  TNS
                                                   stopped
 35     ``15_release_2_0.rst``          051ab80    GDS, sign-off    +31.6     0         +12.9    0         0      53,897
 36     ``15_release_2_0.rst``          f1e9005    GDS, sign-off    +37.4     0         +5.8     0         0      53,897
-37     ``15_release_2_0.rst``          03c7b17    GDS, release     RUN37S    0         RUN37H   0         0      53,897
+37     ``15_release_2_0.rst``          03c7b17    GDS, release     +37.4     0         +5.8     0         0      53,897
                                                   sign-off
 =====  ==============================  =========  ===============  ========  ========  =======  ========  =====  ==========
 
