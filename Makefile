@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/mapd.pins flow/pins.tc
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/scan_domains.tcl flow/spares.tcl flow/group_cells.tcl flow/release_scan_enable.tcl flow/restore_scan_enable.tcl flow/report.tcl flow/place_report.tcl
 CTS_INPUTS       := $(wildcard tools/tree_even.tcl) flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/scan_domains.tcl flow/group_cells.tcl
 ROUTE_INPUTS     := flow/fastroute.tcl flow/route_report.tcl
-ECO_INPUTS       := flow/eco.tcl flow/group_cells.tcl flow/release_scan_enable.tcl
+ECO_INPUTS       := flow/eco.tcl flow/group_cells.tcl flow/release_scan_enable.tcl flow/final_setup.tcl scripts/extract_spef.tcl
 GDS_INPUTS       := flow/final_setup.tcl scripts/gds_write.py
 CHECK_INPUTS     := scripts/check_floorplan.tcl flow/mapd.pins flow/config.mk
 PICTURE_INPUTS   := scripts/layout_picture.tcl scripts/scale_picture.py scripts/indexed_png.py
@@ -98,7 +98,7 @@ ECO_DIR := $(BUILD)/eco
 eco: $(ECO_DIR)/eco_report.txt
 $(ECO_DIR)/eco_report.txt: $(ROUTE_DIR)/mapd_routed.def $(STAMPS)/eco.hash
 	rm -rf $(ECO_DIR) $(FLOW_RESULTS)/6_*
-	$(FLOW) MAPD_ECO_DIR=$(CURDIR)/$(ECO_DIR) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(FLOW) MAPD_ECO_DIR=$(CURDIR)/$(ECO_DIR) MAPD_EXTRACTOR=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@ && cat $@
 
 # Final report and layout

@@ -122,13 +122,20 @@ export POST_DETAIL_ROUTE_TCL  = $(MAPD_FLOW_DIR)/route_report.tcl
 export MAPD_ROUTE_DIR        ?= $(WORK_HOME)/../route
 
 # ECO on the routed layout
-# Hold is repaired where it is within 10 ps of failing, which leaves room for
-# the difference between the flow's extraction and sign-off's.
-export MAPD_ECO_HOLD_MARGIN = 10
+# The ECO times the wires of OpenROAD's extraction, which equals sign-off's,
+# so its margin is the one that the block leaves for a top's flat timing,
+# where hold inside a block reads 4 to 6 ps worse than alone. Hold is
+# repaired where it is within 6 ps of failing, and a hold buffer that only
+# memory inputs need is taken out where its ends keep the 6 ps.
+export MAPD_ECO_HOLD_MARGIN = 6
 # A load that is within a tenth of the period of failing setup is taken off
 # a hold buffer chain that it shares with a short path, where its own hold
 # margin allows.
 export MAPD_ECO_SETUP_WINDOW = 100
+# An input port whose nearest load stands more than 40 um from its pin gets a
+# buffer at the pin, where it has 50 ps of setup at SS to spare.
+export MAPD_ECO_PORT_REACH       = 40
+export MAPD_ECO_PORT_SETUP_FLOOR = 50
 export MAPD_ECO_DIR        ?= $(WORK_HOME)/../eco
 
 # Final report and layout

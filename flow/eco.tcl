@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 set eco_dir $::env(MAPD_ECO_DIR)
+set ::eco_flow_dir [file normalize [file dirname [info script]]]
 file mkdir $eco_dir
 
 # Take the cells of the other repair stages
@@ -44,11 +45,31 @@ proc figures_text {figures} {
   return [join [lmap {name value} $figures {format "%s %s" $name $value}] {, }]
 }
 
-# Read extracted parasitics back, as timing sees them only from a SPEF
+# Extract the wires as sign-off does, and read them back
+# The layout goes out as DEF to OpenROAD's extraction (scripts/extract_spef.tcl),
+# whose SPEF equals sign-off's; the router's own extraction read about 13%
+# more capacitance and hold at memory inputs up to 14 ps better.
 proc extract_for_timing {file} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $file
+  set def [file rootname $file].def
+  write_def $def
+  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  set log [file rootname $file]_extract.log
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_LIB) [lindex $::env(LIB_FILES) 0]
+  set ::env(EXTRACT_SET_RC) $::env(SET_RC_TCL)
+  set ::env(EXTRACT_FINAL_SETUP) [file join $::eco_flow_dir final_setup.tcl]
+  set ::env(EXTRACT_RC_MODEL) 0
+  set ::env(EXTRACT_RULES) $::env(RCX_RULES)
+  set ::env(EXTRACT_SPEF) $file
+  if {[catch {exec $::env(MAPD_EXTRACTOR) -exit -no_init -no_splash [file join $::eco_flow_dir .. scripts extract_spef.tcl] > $log 2>@1} message]} {
+    error "eco: the extraction of [file tail $def] failed ($message), log in $log"
+  }
+  if {![file exists $file]} {
+    error "eco: the extraction wrote no [file tail $file], log in $log"
+  }
   read_spef $file
+  puts "eco: [file tail $file] extracted from [file tail $def]"
 }
 
 # Note each cell's master and place
@@ -148,6 +169,7 @@ proc move_hold_loads {skipped hold_margin setup_window} {
       }
       $iterm disconnect
       $iterm connect $head_input
+      dict set ::eco_rerouted [$head_input getName] 1
       incr moved
       foreach item $short {
         lassign $item endpoint count
@@ -203,23 +225,199 @@ proc buffer_bare_ports {} {
     if {!$bare} {
       continue
     }
-    set pins [lmap iterm $loads {sta::db_to_sta_pin $iterm}]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -buffer_name port_buffer -net_name port_buffer_net
-    foreach iterm [input_loads $net] {
-      set inst [$iterm getInst]
-      if {[string match port_buffer* [$inst getName]]} {
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        set width [[$inst getMaster] getWidth]
-        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
-        set y [expr {[$box yMin] < ([$core yMin] + [$core yMax]) / 2 ? [$core yMin] : [$core yMax] - [[$inst getMaster] getHeight]}]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-      }
-    }
+    buffer_at_pin $bterm $loads
     puts "eco: [$bterm getName] buffered again at its pin"
     incr added
   }
   return $added
+}
+
+# Put a BUFx2 in the row at an input port's pin, in front of the given loads
+proc buffer_at_pin {bterm loads} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set net [$bterm getNet]
+  set pins [lmap iterm $loads {sta::db_to_sta_pin $iterm}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -buffer_name port_buffer -net_name port_buffer_net
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match port_buffer* [$inst getName]]} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set width [[$inst getMaster] getWidth]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+      set y [expr {[$box yMin] < ([$core yMin] + [$core yMax]) / 2 ? [$core yMin] : [$core yMax] - [[$inst getMaster] getHeight]}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Input ports whose nearest load stands far from the pin
+# The boundary driver of such a port drives the whole wire, and a timing
+# model of the block, which gives the port only a capacitance, then reads
+# the port up to 6 ps off flat timing (spine_data[2], 72 um, run 36). A port
+# whose nearest load is more than the reach away from its pin gets a BUFx2
+# at the pin, where its setup slack at SS allows the buffer's delay.
+proc far_ports {reach setup_floor} {
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clocks [get_full_name $source]
+    }
+  }
+  set far {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clocks ||
+        [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set loads [input_loads $net]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest 1e12
+    foreach iterm $loads {
+      set ibox [[$iterm getInst] getBBox]
+      set x [expr {min(max($px, [$ibox xMin]), [$ibox xMax])}]
+      set y [expr {min(max($py, [$ibox yMin]), [$ibox yMax])}]
+      set nearest [expr {min($nearest, (abs($x - $px) + abs($y - $py)) / double($microns))}]
+    }
+    if {$nearest <= $reach} {
+      continue
+    }
+    set slack [get_property [get_ports [$bterm getName]] slack_max]
+    if {$slack < $setup_floor} {
+      puts [format "eco: %s stands %.1f um from its nearest load, but has %.1f ps of setup, so it keeps its wire" \
+        [$bterm getName] $nearest $slack]
+      continue
+    }
+    lappend far [list $bterm $nearest $slack]
+  }
+  return $far
+}
+
+# Hold buffers that only memory inputs need, and how many of them can go
+# Hold repair adds its buffers on the estimated wires of placement, the tree
+# and global routing, with a margin of 20 ps, and the routed layout of run 36
+# kept 767 of them in front of memory inputs, of which 634 served ends that
+# met hold at FF without them. A buffer whose every end behind it is a memory
+# input is taken out where each of those ends keeps the margin at both
+# corners, counting out the buffer's own delay and that of every buffer
+# already taken from the ends' fan-in, on the extracted wires. A buffer
+# whose driver also drives a load within the setup window stays, since the
+# removed buffer's wire would load that driver.
+proc path_cell_delay {pin corner} {
+  with_output_to_variable text {
+    report_checks -through $pin -path_delay min -corner $corner -fields {input_pin} -format full -digits 3
+  }
+  set name [get_full_name $pin]
+  set inst [file dirname $name]
+  set input ""
+  set output ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\(} $line -> delay time point]} {
+      if {$point eq $name} {
+        set output $time
+        break
+      }
+      if {[file dirname $point] eq $inst} {
+        set input $time
+      }
+    }
+  }
+  if {$input eq "" || $output eq ""} {
+    error "eco: no path through $name at $corner to read its delay from"
+  }
+  regexp {(-?[0-9.]+)\s+slack} $text -> slack
+  return [list [expr {$output - $input}] $slack]
+}
+
+proc memory_hold_take_back {margin setup_window} {
+  set block [ord::get_db_block]
+  set taken {}
+  set kept 0
+  set removed_delay [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [[$output getNet] getBTerms] ne ""} {
+      continue
+    }
+    set ends [get_fanout -from [sta::db_to_sta_pin $output] -endpoints_only -flat]
+    if {[llength $ends] == 0} {
+      continue
+    }
+    set memory 1
+    foreach end $ends {
+      if {[$end is_top_level_port] || ![[[sta::sta_to_db_inst [$end instance]] getMaster] isBlock]} {
+        set memory 0
+        break
+      }
+    }
+    if {!$memory} {
+      continue
+    }
+    set busy 0
+    foreach iterm [input_loads [$input getNet]] {
+      if {$iterm ne $input && [get_property [sta::db_to_sta_pin $iterm] slack_max] < $setup_window} {
+        set busy 1
+      }
+    }
+    set fits [expr {!$busy}]
+    set delays [dict create]
+    foreach corner {slow fast} {
+      if {!$fits} {
+        break
+      }
+      lassign [path_cell_delay [sta::db_to_sta_pin $output] $corner] delay slack
+      dict set delays $corner $delay
+      foreach end $ends {
+        set key [get_full_name $end]
+        set before [expr {[dict exists $removed_delay $key $corner] ? [dict get $removed_delay $key $corner] : 0.0}]
+        if {$slack - $before - $delay < $margin} {
+          set fits 0
+        }
+      }
+    }
+    if {!$fits} {
+      incr kept
+      continue
+    }
+    foreach end $ends {
+      set key [get_full_name $end]
+      foreach corner {slow fast} {
+        set before [expr {[dict exists $removed_delay $key $corner] ? [dict get $removed_delay $key $corner] : 0.0}]
+        dict set removed_delay $key $corner [expr {$before + [dict get $delays $corner]}]
+      }
+    }
+    lappend taken [$inst getName]
+  }
+  puts "eco: [llength $taken] hold buffers in front of memory inputs can go, $kept stay"
+  return $taken
+}
+
+# Take a buffer out, its loads going to its input's net, which is returned
+# The net may keep its pin count, so the caller routes it again by name.
+proc remove_buffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [input_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return $input
 }
 
 # Repair in rounds until nothing is left to fix
@@ -230,6 +428,8 @@ proc buffer_bare_ports {} {
 # setup-critical loads off the hold buffers of the earlier stages, with the
 # extracted wires still loaded.
 set hold_margin $::env(MAPD_ECO_HOLD_MARGIN)
+# Nets that gained a load in place of another, with their pin count unchanged
+set ::eco_rerouted [dict create]
 set setup_window $::env(MAPD_ECO_SETUP_WINDOW)
 set rounds 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -305,10 +505,11 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] eq "SIGNAL" && (![dict exists $pin_counts $name] ||
-        [dict get $pin_counts $name] != [llength [$net getITerms]])} {
+        [dict get $pin_counts $name] != [llength [$net getITerms]] || [dict exists $::eco_rerouted $name])} {
       dict set touched $name $net
     }
   }
+  set ::eco_rerouted [dict create]
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -331,6 +532,83 @@ if {$rounds == 0} {
   puts "eco: nothing to fix, the routed layout goes on unchanged"
 } elseif {$fix_setup || $fix_hold || $fix_design} {
   puts "eco: still to fix after $rounds rounds"
+}
+
+# Take back memory-input hold buffers and buffer far ports, on the extracted wires
+# Both are decided on the wires of the last extraction, and routed once.
+set take_back [memory_hold_take_back $hold_margin $setup_window]
+set far [far_ports $::env(MAPD_ECO_PORT_REACH) $::env(MAPD_ECO_PORT_SETUP_FLOOR)]
+if {[llength $take_back] + [llength $far] > 0} {
+  set cells [cell_records]
+  set pin_counts [dict create]
+  foreach net [$block getNets] {
+    dict set pin_counts [$net getName] [llength [$net getITerms]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  set touched [dict create]
+  foreach name $take_back {
+    set net [remove_buffer $name]
+    dict set touched [$net getName] $net
+  }
+  foreach item $far {
+    lassign $item bterm nearest slack
+    buffer_at_pin $bterm [input_loads [$bterm getNet]]
+    puts [format "eco: %s buffered at its pin, %.1f um from its nearest load, %.1f ps of setup" [$bterm getName] $nearest $slack]
+  }
+  source [file join [file dirname [info script]] group_cells.tcl]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] &&
+        [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] eq "SIGNAL" && (![dict exists $pin_counts $name] ||
+        [dict get $pin_counts $name] != [llength [$net getITerms]])} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $take_back] hold buffers taken back and [llength $far] ports buffered at their pins, [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract_for_timing [file join $eco_dir mapd_eco.spef]
+  set figures [eco_figures]
+  puts "eco: the take-back leaves [figures_text $figures]"
+  if {min([dict get $figures hold_slow], [dict get $figures hold_fast]) < 0 ||
+      min([dict get $figures setup_slow], [dict get $figures setup_fast]) < 0} {
+    error "eco: the take-back and port buffers left a timing miss: [figures_text $figures]"
+  }
 }
 
 # Count the changes

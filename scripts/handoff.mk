@@ -73,17 +73,27 @@ $(HANDOFF_DIR)/mapd.gds $(HANDOFF_DIR)/mapd.v $(HANDOFF_DIR)/mapd.pins:
 	cp $< $@.tmp
 	@mv $@.tmp $@
 
-# Write the abstract and extract both corners
-$(HANDOFF_WORK)/abstract.lef $(HANDOFF_DIR)/mapd_ss.spef $(HANDOFF_DIR)/mapd_ff.spef &: \
-    $(HANDOFF_DB) scripts/handoff_views.tcl flow/final_setup.tcl $(HANDOFF_RCX_RULES) $(HANDOFF_SETTINGS)
+# Write the abstract
+$(HANDOFF_WORK)/abstract.lef: $(HANDOFF_DB) scripts/handoff_views.tcl $(HANDOFF_SETTINGS)
 	@mkdir -p $(HANDOFF_WORK)
-	@echo "handoff: abstract and parasitics of $(HANDOFF_DB)"
-	@export HANDOFF_LIBS="$(call handoff_libs,ss)" HANDOFF_ODB=$(HANDOFF_DB) HANDOFF_ABSTRACT=$(HANDOFF_WORK)/abstract.lef \
-	  HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) HANDOFF_FINAL_SETUP=flow/final_setup.tcl HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) \
-	  HANDOFF_RC_MODEL_SS=$(HANDOFF_RC_MODEL_SS) HANDOFF_RC_MODEL_FF=$(HANDOFF_RC_MODEL_FF) \
-	  HANDOFF_SPEF_SS=$(HANDOFF_DIR)/mapd_ss.spef HANDOFF_SPEF_FF=$(HANDOFF_DIR)/mapd_ff.spef; \
+	@echo "handoff: abstract of $(HANDOFF_DB)"
+	@export HANDOFF_ODB=$(HANDOFF_DB) HANDOFF_ABSTRACT=$(HANDOFF_WORK)/abstract.lef; \
 	  $(call handoff_run,scripts/handoff_views.tcl,$(HANDOFF_WORK)/views.log)
 	@grep -i '^views:\|warning' $(HANDOFF_WORK)/views.log
+
+# Extract each corner from the final DEF, as sign-off extracts its layout
+HANDOFF_EXTRACTOR ?= $(or $(OPENROAD),openroad)
+$(HANDOFF_DIR)/mapd_%.spef: $(HANDOFF_FINAL_DIR)/mapd.def scripts/extract_spef.tcl flow/final_setup.tcl $(HANDOFF_RCX_RULES) $(HANDOFF_SETTINGS)
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: $* parasitics of $<"
+	@export EXTRACT_LEFS="$(HANDOFF_LEFS)" EXTRACT_DEF=$< EXTRACT_LIB=$(firstword $(call handoff_libs,ss)) \
+	  EXTRACT_SET_RC=$(HANDOFF_PLATFORM)/setRC.tcl EXTRACT_FINAL_SETUP=flow/final_setup.tcl \
+	  EXTRACT_RC_MODEL=$(if $(filter ss,$*),$(HANDOFF_RC_MODEL_SS),$(HANDOFF_RC_MODEL_FF)) \
+	  EXTRACT_RULES=$(HANDOFF_RCX_RULES) EXTRACT_SPEF=$@.tmp; \
+	  $(HANDOFF_EXTRACTOR) -exit -no_init -no_splash scripts/extract_spef.tcl > $(HANDOFF_WORK)/extract_$*.log 2>&1 && [ -f $@.tmp ] || \
+	  { tail -20 $(HANDOFF_WORK)/extract_$*.log; echo "handoff: FAIL: the $* extraction, log in $(HANDOFF_WORK)/extract_$*.log"; exit 1; }
+	@grep '^extract:' $(HANDOFF_WORK)/extract_$*.log
+	@mv $@.tmp $@
 
 $(HANDOFF_DIR)/mapd.lef: $(HANDOFF_WORK)/abstract.lef scripts/handoff_lef.py $(HANDOFF_SETTINGS)
 	@python3 scripts/handoff_lef.py --abstract $< --output $@
