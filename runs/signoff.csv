@@ -16,19 +16,19 @@ mapd,timed_endpoints,96496
 mapd,wire_length_um,650275
 mapd-fast,bench_cycles,5473
 mapd-fast,bench_llrs_per_cycle,3.5
-mapd-fast,cell_area_um2,14575.8
+mapd-fast,cell_area_um2,14575.3
 mapd-fast,core_area_um2,51788.2
 mapd-fast,die_area_um2,53897
 mapd-fast,excepted_endpoints,1624
 mapd-fast,exceptions,14
-mapd-fast,hold_slack_ns,0.005839
+mapd-fast,hold_slack_ns,0.007118
 mapd-fast,max_delays_ns,0.909
 mapd-fast,period_ns,0.909
-mapd-fast,power_mw,86.7956
-mapd-fast,setup_slack_ns,0.037431
+mapd-fast,power_mw,86.865
+mapd-fast,setup_slack_ns,0.037458
 mapd-fast,synth_cells,74503
 mapd-fast,timed_endpoints,96496
-mapd-fast,wire_length_um,633841
+mapd-fast,wire_length_um,634003
 mapd-metal,bench_cycles,5365
 mapd-metal,bench_llrs_per_cycle,3.5
 mapd-metal,cell_area_um2,14510.2
