@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 set eco_dir $::env(MAPD_ECO_DIR)
+set ::eco_dir $eco_dir
 set ::eco_flow_dir [file normalize [file dirname [info script]]]
 file mkdir $eco_dir
 
@@ -420,59 +421,19 @@ proc remove_buffer {name} {
   return $input
 }
 
-# Repair in rounds until nothing is left to fix
-# Slew, capacitance and fanout are repaired on the extracted wires, mostly by
-# sizing. Setup and hold are repaired on global routes, which the cells they
-# add need, and a hold buffer that then drives too long a wire is sized in
-# the next round. The first round always runs, because it takes the
-# setup-critical loads off the hold buffers of the earlier stages, with the
-# extracted wires still loaded.
-set hold_margin $::env(MAPD_ECO_HOLD_MARGIN)
-# Nets that gained a load in place of another, with their pin count unchanged
-set ::eco_rerouted [dict create]
-set setup_window $::env(MAPD_ECO_SETUP_WINDOW)
-set rounds 0
-for {set round 1} {$round <= 3} {incr round} {
-  set fix_setup [expr {min([dict get $figures setup_slow], [dict get $figures setup_fast]) < 0}]
-  set fix_hold [expr {min([dict get $figures hold_slow], [dict get $figures hold_fast]) < $hold_margin}]
-  set fix_design [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures fanout] > 0}]
-  if {!($fix_setup || $fix_hold || $fix_design) && $round > 1} {
-    break
+# Each net's pin count
+proc net_pin_counts {} {
+  set counts [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set counts [$net getName] [llength [$net getITerms]]
   }
-  incr rounds
-  puts "eco: round $round repairs setup $fix_setup, hold $fix_hold, slew and load $fix_design"
+  return $counts
+}
 
-  # Note the cells and each net's pin count
-  set cells [cell_records]
-  set pin_counts [dict create]
-  foreach net [$block getNets] {
-    dict set pin_counts [$net getName] [llength [$net getITerms]]
-  }
-
-  # Open the routed layout for repair
-  remove_fillers
-  global_route -start_incremental
-  if {$round == 1} {
-    move_hold_loads {} $hold_margin $setup_window
-  }
-  if {$fix_design} {
-    repair_design_helper
-  }
-  if {$fix_setup || $fix_hold} {
-    estimate_parasitics -global_routing
-  }
-  if {$fix_setup} {
-    repair_timing -setup -setup_margin 0
-  }
-  if {$fix_hold} {
-    repair_timing -hold -hold_margin $hold_margin
-    move_hold_loads $cells $hold_margin $setup_window
-  }
-
-  buffer_bare_ports
-
-  # Legalize only new and resized cells
-  source [file join [file dirname [info script]] group_cells.tcl]
+# Legalize only new and resized cells
+proc legalize_changed {cells} {
+  set block [ord::get_db_block]
+  source [file join $::eco_flow_dir group_cells.tcl]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -487,9 +448,13 @@ for {set round 1} {$round <= 3} {incr round} {
     $inst setPlacementStatus PLACED
   }
   check_placement
+}
 
-  # Clear the wires of every net whose pins changed or moved
-  set touched [dict create]
+# Clear the wires of every net whose pins changed or moved
+# The given nets are cleared too, and so are the nets that gained a load in
+# place of another. The cleared nets are returned.
+proc clear_changed_nets {cells pin_counts touched} {
+  set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
@@ -516,16 +481,72 @@ for {set round 1} {$round <= 3} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: round $round routes [dict size $touched] nets again"
+  return $touched
+}
 
-  # Route the changes, fill again and time the result
+# Route the cleared nets, fill again and time the result
+proc route_and_time {} {
   global_route -end_incremental
   detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
-  extract_for_timing [file join $eco_dir mapd_eco.spef]
-  set figures [eco_figures]
+  extract_for_timing [file join $::eco_dir mapd_eco.spef]
+  return [eco_figures]
+}
+
+# Repair in rounds until nothing is left to fix
+# Slew, capacitance and fanout are repaired on the extracted wires, mostly by
+# sizing. Setup and hold are repaired on global routes, which the cells they
+# add need, and a hold buffer that then drives too long a wire is sized in
+# the next round. The first round always runs, because it takes the
+# setup-critical loads off the hold buffers of the earlier stages, with the
+# extracted wires still loaded.
+set hold_margin $::env(MAPD_ECO_HOLD_MARGIN)
+# Nets that gained a load in place of another, with their pin count unchanged
+set ::eco_rerouted [dict create]
+set setup_window $::env(MAPD_ECO_SETUP_WINDOW)
+set rounds 0
+for {set round 1} {$round <= 3} {incr round} {
+  set fix_setup [expr {min([dict get $figures setup_slow], [dict get $figures setup_fast]) < 0}]
+  set fix_hold [expr {min([dict get $figures hold_slow], [dict get $figures hold_fast]) < $hold_margin}]
+  set fix_design [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures fanout] > 0}]
+  if {!($fix_setup || $fix_hold || $fix_design) && $round > 1} {
+    break
+  }
+  incr rounds
+  puts "eco: round $round repairs setup $fix_setup, hold $fix_hold, slew and load $fix_design"
+
+  # Note the cells and each net's pin count
+  set cells [cell_records]
+  set pin_counts [net_pin_counts]
+
+  # Open the routed layout for repair
+  remove_fillers
+  global_route -start_incremental
+  if {$round == 1} {
+    move_hold_loads {} $hold_margin $setup_window
+  }
+  if {$fix_design} {
+    repair_design_helper
+  }
+  if {$fix_setup || $fix_hold} {
+    estimate_parasitics -global_routing
+  }
+  if {$fix_setup} {
+    repair_timing -setup -setup_margin 0
+  }
+  if {$fix_hold} {
+    repair_timing -hold -hold_margin $hold_margin
+    move_hold_loads $cells $hold_margin $setup_window
+  }
+
+  buffer_bare_ports
+
+  legalize_changed $cells
+  set touched [clear_changed_nets $cells $pin_counts [dict create]]
+  puts "eco: round $round routes [dict size $touched] nets again"
+  set figures [route_and_time]
   puts "eco: round $round leaves [figures_text $figures]"
 }
 if {$rounds == 0} {
@@ -540,10 +561,7 @@ set take_back [memory_hold_take_back $hold_margin $setup_window]
 set far [far_ports $::env(MAPD_ECO_PORT_REACH) $::env(MAPD_ECO_PORT_SETUP_FLOOR)]
 if {[llength $take_back] + [llength $far] > 0} {
   set cells [cell_records]
-  set pin_counts [dict create]
-  foreach net [$block getNets] {
-    dict set pin_counts [$net getName] [llength [$net getITerms]]
-  }
+  set pin_counts [net_pin_counts]
   remove_fillers
   global_route -start_incremental
   set touched [dict create]
@@ -556,54 +574,10 @@ if {[llength $take_back] + [llength $far] > 0} {
     buffer_at_pin $bterm [input_loads [$bterm getNet]]
     puts [format "eco: %s buffered at its pin, %.1f um from its nearest load, %.1f ps of setup" [$bterm getName] $nearest $slack]
   }
-  source [file join [file dirname [info script]] group_cells.tcl]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] &&
-        [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] eq "SIGNAL" && (![dict exists $pin_counts $name] ||
-        [dict get $pin_counts $name] != [llength [$net getITerms]])} {
-      dict set touched $name $net
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  legalize_changed $cells
+  set touched [clear_changed_nets $cells $pin_counts $touched]
   puts "eco: [llength $take_back] hold buffers taken back and [llength $far] ports buffered at their pins, [dict size $touched] nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  extract_for_timing [file join $eco_dir mapd_eco.spef]
-  set figures [eco_figures]
+  set figures [route_and_time]
   puts "eco: the take-back leaves [figures_text $figures]"
   if {min([dict get $figures hold_slow], [dict get $figures hold_fast]) < 0 ||
       min([dict get $figures setup_slow], [dict get $figures setup_fast]) < 0} {
