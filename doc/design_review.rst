@@ -636,5 +636,12 @@ clock gates of S3 saved 0.6 mW but widened the tree at FF, and the layouts
 with them kept 4,320 hold buffers against 2,489 with SLVT gates (trials 30a
 and 30b), so the gates stay SLVT, and the power goal is met at 86.8 mW
 without them. The target of S7, 312 hold buffers on memory inputs, was
-missed by every layout (767 at best) and stands open (run record "Release
-2.0").
+missed by the layouts up to run 37 (767 at best), since hold repair adds its
+buffers on estimated wires and 614 of the 767 served ends that met hold at
+FF without them on sign-off's parasitics. From run 38 the routed layout's repair takes out each hold
+buffer that only memory inputs need where their ends keep its 6 ps, on
+OpenROAD's extraction, which equals sign-off's, and run 38 keeps 235 (run
+record "Release 2.0"). The model of S7 (about 127) counted only inputs that
+fail without a buffer; 88 of the 235 serve such inputs, and the other 147
+stay for the 6 ps margin, by a count that takes each buffer's whole delay
+off every end behind it.

@@ -41,7 +41,7 @@ change at the top level for the 1.1 GHz grade:
 
 * the SDC: ``clk_core`` at 909 ps, with the clock crossings and the reset
   pins bounded by 909 ps;
-* the power budget: the block draws 86.8 mW at the workload at 1.1 GHz
+* the power budget: the block draws 86.9 mW at the workload at 1.1 GHz
   (79.5 mW in release 1.4), against its 88 mW budget;
 * the timing models: read the 2.0 models of both corners, ``mapd_ss.lib``
   and ``mapd_ff.lib``, each written in a session of its own at 909 ps; the
@@ -50,17 +50,26 @@ change at the top level for the 1.1 GHz grade:
   registers.
 
 ========================================================  ==========================  ==========================
-Figure (sign-off and hand-off views)                      1.4 (run 25)                2.0 (run 36)
+Figure (sign-off and hand-off views)                      1.4 (run 25)                2.0 (run 38)
 ========================================================  ==========================  ==========================
 Pins, pin order, outline, abstract                        as frozen                   equal to 1.4's
 ``clk_core`` period                                       1000 ps                     909 ps
-``clk_core`` insertion delay at SS                        249.4 to 318.6 ps           238.8 to 326.6 ps
+``clk_core`` insertion delay at SS                        249.4 to 318.6 ps           245.1 to 334.0 ps
 ``clk_core`` mean arrival at port registers, SS and FF    282.7 ps, 174.4 ps          292.4 ps, 179.8 ps
 Port-register skew, worst                                 16.9 ps                     14.4 ps
-Timing models against flat timing                         within 4.6 ps               within 5.96 ps (5 ps but one port)
+Timing models against flat timing                         within 4.6 ps               within 2.1 ps
 Static IR drop, VDD and VSS                               1.29%, 1.05%                1.14%, 1.25%
-Power at the workload                                     79.5 mW                     86.8 mW
+Power at the workload                                     79.5 mW                     86.9 mW
 ========================================================  ==========================  ==========================
+
+The 2.0 figures of the hand-off views rest on OpenROAD's extraction of the
+final DEF, which is the extraction that sign-off times; the 1.4 views and
+2.0 layouts up to run 37 were extracted by the router, which gave about 13%
+more capacitance with the same rules, so the insertion delays of the two
+columns are not measured alike. In 2.0, 44 inputs (34 of ``spine_data``, 9
+of ``scan_in`` and ``apb_pwrite``) have a ``BUFx2`` at their pins, so your
+driver sees that buffer's input and a short wire rather than a wire of 40
+to 83 um to the first cell; the timing models give each port's capacitance.
 
 
 Release 1.4
@@ -194,8 +203,9 @@ View                                     How to read it
 ``mapd.lef``                             Abstract: size, the 204 signal pins on M5, obstructions on M1 to M8,
                                          and the M9 straps as ``VDD`` and ``VSS`` pins where the bumps land.
 ``mapd.v``                               Final netlist, for timing and LVS at the top.
-``mapd_ss.spef``, ``mapd_ff.spef``       Parasitics of the final layout. The kit's extraction rules have one RC
-                                         model, so both are the same extraction.
+``mapd_ss.spef``, ``mapd_ff.spef``       Parasitics of the final layout, extracted by OpenROAD from the final DEF
+                                         as sign-off extracts it (from release 2.0). The kit's extraction rules
+                                         have one RC model, so both are the same extraction.
 ``mapd_func.sdc``, ``mapd_shift.sdc``    Stand-alone constraints. Set ``mapd_corner`` to ``ss`` or ``ff`` before
                                          you read one, because each port delay is written as a number that
                                          counts from the clock port and includes the block's clock arrival at
@@ -217,7 +227,8 @@ outputs lose the credit for the clock path that their register shares with the
 reference register, so they time 12.5 to 23.8 ps tighter at SS (6.8 to 18.5
 ps at FF) than under the block's own constraints. ``make check-views`` holds
 the models within 5 ps of flat timing of the block at every port, and found
-them within 4.6 ps.
+them within 4.6 ps (release 2.0, run 38: within 2.1 ps; outputs 12.6 to
+34.4 ps tighter at SS and 7.0 to 24.3 ps at FF).
 
 Placement and power
 -------------------

@@ -713,6 +713,8 @@ Run    Commit     Flow's last timing          Setup at SS (ps)  Hold (ps)
 13l    997dad3    ECO, extracted wires        +20.8 / +29.3     +11.9 / +9.5
 21     scratch    ECO, extracted wires        +9.3 / +22.3      +12.5 / +10.5
 22     49be18c    ECO, extracted wires        +28.0 / +38.6     +11.4 / +10.3
+36     f1e9005    ECO, extracted wires        +27.7 / +37.4     +11.9 / +5.8
+38     3daaee5    ECO, OpenROAD's extraction  +35.9 / +37.5     +7.2 / +7.1
 =====  =========  ==========================  ================  ================
 
 Run 7 has the layout of run 9. Runs 10a to 10d change only the M8 strap width,
@@ -731,6 +733,18 @@ hold to 10 ps (``MAPD_ECO_HOLD_MARGIN``), over four times that difference. Place
 tree repair hold to 20 ps (``HOLD_SLACK_MARGIN``). Routing still takes up to
 27 ps of that (run 9 read -7.4 ps at the fast corner after routing), and the
 ECO repairs what it takes.
+
+At 909 ps the flow's hold read 6.1 ps better than sign-off (run 36). The
+router's extraction gave that layout about 13% more capacitance than
+OpenROAD's with the same rules, which is the extraction that sign-off times,
+and read hold at memory inputs up to 14 ps better than sign-off's parasitics
+did. From run 38 the ECO writes the routed layout as DEF and times
+OpenROAD's extraction of it (``scripts/extract_spef.tcl``, whose SPEF of run
+36's DEF equals sign-off's), and so do the hand-off views and the own checks
+that read their parasitics. The ECO then reads what sign-off reads (run 38:
+hold +7.2 against +7.1 ps, setup 1.6 ps worse), and its hold margin is 6 ps,
+the margin that a block leaves for a top's flat timing, where hold inside a
+block reads 4 to 6 ps worse than alone.
 
 The flow gives the same layout, byte for byte, from the same inputs at any
 thread count tried, so no margin is kept for a spread between identical runs.
@@ -1473,7 +1487,8 @@ Hold at FF
 
 The faster cells shorten the short paths too, since a swap on a setup path
 also speeds its branches. Placement and the tree repair keep the 20 ps hold
-margin and the ECO its 10 ps (see "Timing margins"). The repair's hold
+margin and the ECO its own, 6 ps on OpenROAD's extraction from run 38
+(10 ps on the router's before; see "Timing margins"). The repair's hold
 buffers were RVT in 1.4 (all but 14 of 2,854), and a setup swap that speeds
 a padded branch is timed again by the next repair. Timed on the 1.4 layout
 with the whole trellis logic and its flip-flops in SLVT, the worst scan hop
@@ -1571,9 +1586,10 @@ which the layout closes.
 Layout at 909 ps
 ^^^^^^^^^^^^^^^^
 
-The layout closes at 909 ps. Whole run 36 gives SIGNOFF PASS with setup
-+37.4 ps at SS and hold +5.8 ps at FF, 86.8 mW at the workload and
-14.4 ps of port-register skew. Three things differ from the plan as reviewed:
+The layout closes at 909 ps. Whole run 38 gives SIGNOFF PASS with setup
++37.5 ps at SS and hold +7.1 ps at FF, 86.9 mW at the workload and
+14.4 ps of port-register skew, and every own check and the views' check
+pass. Five things differ from the plan as reviewed:
 
 * The memory lead is bounded by the earliest ``clk_core`` register at FF, not
   the latest (see above).
@@ -1581,28 +1597,43 @@ The layout closes at 909 ps. Whole run 36 gives SIGNOFF PASS with setup
   buffer behind about 600 more gates and the gated branches came later, so
   the memories could not lead their registers, and the layouts kept 4,320
   hold buffers against 2,489 with SLVT gates. The power goal is met without
-  the saving, because the block draws 86.8 mW against the planned 87.1 mW.
+  the saving, because the block draws 86.9 mW against the planned 87.1 mW.
 * The routed layout's repair takes the flow's cell list, without the
   platform's delay cells, and buffers again any input port that repair left
   on the logic.
+* The routed layout's repair times OpenROAD's extraction, which equals
+  sign-off's, and takes back the hold buffers that only memory inputs need
+  (below).
+* An input port whose nearest load stands more than 40 um from its pin
+  (``MAPD_ECO_PORT_REACH``) gets a ``BUFx2`` at the pin, where it has 50 ps
+  of setup at SS to spare: 44 ports (34 of ``spine_data``, 9 of
+  ``scan_in``, ``apb_pwrite``). Without it the port's boundary driver drove
+  the whole wire, which a timing model of the block does not follow, and
+  the models read ``spine_data[2]`` (72 um) up to 5.96 ps off flat timing
+  (run 36). With it they read every port within 2.1 ps.
 
-The target of 312 hold buffers on memory inputs is missed (767, against
-1,247 in 1.3). A memory input's own delay is 62.5 ps at the median, which
-leaves about 4 ps over the 50 ps hold time and the 8 ps uncertainty, and the
-memory would have to lead its write registers at FF by about 20 ps more than
-the 70 ps skew budget there leaves, so the figure rests on the tree's skew
-at FF (62.6 ps). The run record "Release 2.0" gives every run.
+Up to run 37 the layouts missed the target of 312 hold buffers on memory
+inputs (767 at best, trials 30a to 30c), and the figure was taken to rest on
+the tree's skew at FF. The classes of run 36 on sign-off's parasitics showed
+instead that 614 of the 767 served ends that met hold at FF without them: hold repair adds its
+buffers on the estimated wires of placement, the tree and global routing,
+with its 20 ps margin, and no later step takes them out. The ECO therefore
+takes out, after its repair rounds, each hold buffer whose ends are all
+memory inputs where those ends keep the ECO's 6 ps at SS and FF, counting
+its own delay and that of every buffer already taken from the same ends
+(``flow/eco.tcl``). In run 38 it took 614 and left 235 on memory inputs,
+2,412 hold buffers in all. The run record "Release 2.0" gives every run.
 
 ====================================  ===============  ===============
-Figure                                Plan             Run 36
+Figure                                Plan             Run 38
 ====================================  ===============  ===============
-Setup at SS                           slack >= 0       +37.4 ps
+Setup at SS                           slack >= 0       +37.5 ps
 SLVT cells                            at most 10%      1.3%
 LVT cells                             about 10%        12.5%
-Power at the workload                 87.1 mW          86.8 mW
-Hold buffers                          about 2,000      2,490
-Hold buffers on memory inputs         at most 312      767
-Clock insertion at SS                 at most 380 ps   326.6 ps
+Power at the workload                 87.1 mW          86.9 mW
+Hold buffers                          about 2,000      2,412
+Hold buffers on memory inputs         at most 312      235
+Clock insertion at SS                 at most 380 ps   334.0 ps
 Static IR drop, VDD and VSS           1.42%, 1.16%     1.14%, 1.25%
 ====================================  ===============  ===============
 

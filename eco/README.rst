@@ -13,6 +13,15 @@ change needs them. The metal-only ECO builds the change from the spare cells
 of the base layout and changes only the lower metal, so the base layers and
 upper masks are reused.
 
+The functional ECO's script (``flow/functional_eco.tcl``) times the
+router's own extraction, which read hold about 6 ps better than sign-off at
+909 ps (run record "Release 2.0"), while the routed layout's repair of the
+base (``flow/eco.tcl``), the hand-off views and with them ``make
+metal-paths`` time OpenROAD's, which equals sign-off's. The functional ECO
+was not run on the 2.0 layout and was not moved to that extraction: give it
+a hold margin 6 ps above the base's, or move it to
+``scripts/extract_spef.tcl`` first.
+
 Functional ECO
 --------------
 

@@ -4,8 +4,8 @@ Release 2.0
 Release 2.0 closes the block at 1.1 GHz (``clk_core`` at 909 ps) with the
 function of release 1.4, in the outline and with the pins of release 1.4.
 This record gives the timing of the 1.4 layout at 909 ps that the plan
-started from, the layout runs at 909 ps (28 to 33, with the trials 30a to
-30c), release run 37, and 1.4 and 2.0 side by side.
+started from, the layout runs at 909 ps (28 to 38, with the trials 30a to
+30c, 38a and 38b), release runs 37, 39 and 40, and 1.4 and 2.0 side by side.
 
 Release 1.4 at 909 ps
 ---------------------
@@ -70,6 +70,21 @@ Run    Change                                               Result
                                                             and the memory-input buffers (767) open
 37     Release run of commit 03c7b17 in a clean clone,      SIGNOFF PASS with the release bars, 29 passed with
        empty build, ``--release``                           lock and record; the layout of run 36
+38a    Run 36's routed layout through the new ECO alone:    Views within 2.1 ps of flat timing; 235
+       OpenROAD's extraction, hold margin 6 ps, the         memory-input buffers, 2,412 in all; sign-off's
+       memory-input take-back, buffers at far pins          ``slack``, ``electrical`` and ``clocks`` pass:
+                                                            setup +37.5 ps, hold +7.1 ps
+38     The same as a whole run with ``--record``            SIGNOFF PASS (``--record``), 28 passed; the
+       (commit 3daaee5)                                     layout of 38a; views, own checks and the abstract
+                                                            pass
+39     Release run of commit a20a0e0 in a clean clone,      SIGNOFF PASS with the release bars, 29 passed with
+       empty build, ``--release``                           lock and record; views, own checks and the abstract
+                                                            pass; the layout of run 38
+38b    Run 36's routed layout through the ECO with its      The final DEF and GDS of run 38
+       steps in shared procedures (no change of function)
+40     Release run of commit a3d50ac in a clean clone,      SIGNOFF PASS with the release bars, 29 passed with
+       empty build, ``--release``                           lock and record; views, own checks and the abstract
+                                                            pass; the layout of run 38
 =====  ===================================================  ====================================================
 
 Trials 30a to 30c ran the flow to GDS in scratch build folders from the
@@ -270,6 +285,111 @@ and the abstract's pins and outline equal release 1.4's record:
 
    signoff: command exit 0, hand-off exit 2, own checks exit 2, abstract exit 0
 
+Trial 38a and run 38: sign-off's extraction and the take-back
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The hold classes of run 36, timed once on the hand-off parasitics and once
+on sign-off's own SPEF, gave the memory-input buffers' need (the slack
+without them) 1.7 ps lower on sign-off's on average, and up to 14 ps lower
+at one lane's register file. The two SPEFs came from the same rules: the
+router's extraction gave a median of 13% more capacitance over 1,878 nets
+(resistance within 2%), while OpenROAD's extraction of run 36's DEF, with
+the platform's resistances, equalled sign-off's SPEF byte for byte after
+the header. On sign-off's parasitics 614 of the 767 buffers served ends
+that met hold at FF without them (153 fail without them), so the count
+rested on the repair, not on the tree's skew: hold repair adds buffers on
+estimated wires with a 20 ps margin, and no later step took them out.
+
+At the views' failing port the model read the port later than flat timing
+by 5.0 to 5.3 ps on OpenROAD's extraction too, at ``spine_data[2]`` and
+``spine_data[27]``, whose first loads stand 72 and 54 um from their pins:
+the boundary driver drives the whole wire in flat timing, where the model
+gives the port only a capacitance.
+
+Trial 38a took run 36's routed layout through the changed ECO alone and
+then through the final stage, the views and the own clock and hold checks
+(scratch build folder, working tree of commit 3daaee5 before it was
+committed):
+
+.. code-block:: text
+
+   eco: before setup_slow 36.0, hold_slow 30.1, setup_fast 196.2, hold_fast 4.8, ...
+   eco: round 1 leaves setup_slow 35.9, hold_slow 32.6, setup_fast 201.8, hold_fast 10.5, ...
+   eco: 614 hold buffers in front of memory inputs can go, 229 stay
+   eco: 614 hold buffers taken back and 44 ports buffered at their pins, 596 nets routed again
+   eco: the take-back leaves setup_slow 35.9, hold_slow 32.6, setup_fast 201.8, hold_fast 7.2, ...
+   hold-classes: register into memory: 235 buffers, limit 312
+   check-views: ok   ss setup spine_*      41 ports, worst flat   150.97 ps, model   150.73 ps,
+                widest gap -1.41 ps at spine_data[39] (within 5)
+
+A first pass of 38a routed only 88 nets again, because a net that takes a
+removed buffer's load in place of the buffer keeps its pin count; such nets
+are now routed again by name (also after the earlier step that moves
+setup-critical loads ahead of hold chains). Sign-off's ``slack``,
+``electrical`` and ``clocks`` groups on the trial's layout passed with
+setup +37.5 ps and hold +7.1 ps.
+
+Run 38 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` at commit
+3daaee5, which redid the flow from the floorplan, since ``flow/config.mk``
+changed. Its final DEF and GDS equal trial 38a's (MD5 5db305e7 and
+940332cf):
+
+.. code-block:: text
+
+   figures: ... power_mw=86.865 period_ns=0.909 setup_slack_ns=0.037458 hold_slack_ns=0.007118 ...
+   SIGNOFF PASS mapd-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: command exit 0, hand-off exit 0, own checks exit 0, abstract exit 0
+
+Hold buffers by class at FF (``make hold-check``):
+
+.. code-block:: text
+
+   Class                                   Buffers  func  shift  both  margin  met  Skew (ps)  Own (ps)
+   scan hop between chain neighbours       855      0     94     3     753     5    29.2       37.9
+   register into register, two gates       642      39    0      0     376     227  38.6       51.1
+   register into register, gated and free  417      38    0      0     244     135  37.4       53.1
+   register into memory                    235      88    0      0     146     1    13.8       59.6
+   register into register, free tree       148      0     0      0     98      50   36.5       62.1
+   port                                    80       34    0      0     39      7    6.2        61.4
+   scan input from its port                35       0     34     0     1       0    n/a        n/a
+   All                                     2412     199   128    3     1657    425
+
+With the ECO's margin at 6 ps on sign-off's extraction its hold repair added
+buffers on register pairs (642 and 417 against 419 and 296 in run 36), where
+the old extraction read about 6 ps more hold. The take-back removed 614 from
+memory inputs, and the block has 78 fewer hold buffers than run 36.
+
+Runs 39 and 40: the release runs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run 39 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` from an empty
+build in a clean clone of commit a20a0e0, beside the lock, with an empty
+HOME and an empty ``signoff/pending``, in 36.7 minutes:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mapd-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   hold-classes: [ 72.5 s] register into memory: 235 buffers, limit 312
+   signoff: command exit 0, hand-off exit 0, own checks exit 0, abstract exit 0
+
+Its final DEF and GDS equal run 38's (MD5 5db305e7 and 940332cf), and so do
+its figures.
+
+Commit a3d50ac then moved the ECO's legalizing, net clearing and routing
+steps into procedures shared by its rounds and its take-back pass. Trial 38b
+took run 36's routed layout through it and gave run 38's DEF and GDS again,
+and run 40 is the release run of that commit, the same way as run 39:
+
+.. code-block:: text
+
+   SIGNOFF PASS mapd-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   hold-classes: [ 72.9 s] register into memory: 235 buffers, limit 312
+   signoff: command exit 0, hand-off exit 0, own checks exit 0, abstract exit 0
+
+Its final DEF and GDS are run 38's again (5db305e7 and 940332cf), in
+37.0 minutes.
+
 Release 1.4 and 2.0
 -------------------
 
@@ -277,27 +397,27 @@ The classes are those of ``scripts/path_classes.py --failing`` on each run's
 sign-off folder.
 
 =============================================  ========================  ========================
-Figure                                         1.4 (run 25, 1.0 GHz)     2.0 (run 36, 1.1 GHz)
+Figure                                         1.4 (run 25, 1.0 GHz)     2.0 (run 38, 1.1 GHz)
 =============================================  ========================  ========================
 Period                                         1000 ps                   909 ps
-Setup at SS, worst                             +38.6 ps                  +37.4 ps
+Setup at SS, worst                             +38.6 ps                  +37.5 ps
 Setup at SS by class, forward and backward
-  ACS recursion                                +48.7, +38.6 ps           +37.4, +75.3 ps
-  Branch metric                                +56.4, +45.4 ps           +40.0, +50.8 ps
-  Metric to ACS                                +59.0, +198.4 ps          +39.5, +113.9 ps
-Setup at SS, decisions in and out              +125.0, +209.3 ps         +109.4, +130.8 ps
+  ACS recursion                                +48.7, +38.6 ps           +37.5, +75.3 ps
+  Branch metric                                +56.4, +45.4 ps           +40.0, +50.7 ps
+  Metric to ACS                                +59.0, +198.4 ps          +58.5, +114.0 ps
+Setup at SS, decisions in and out              +125.0, +209.3 ps         +109.4, +130.9 ps
 Setup at SS, memory inputs                     +137.9 ps                 +93.1 ps
-Hold at FF, at SS                              +10.3 ps, +38.6 ps        +5.8 ps, +22.3 ps
+Hold at FF, at SS                              +10.3 ps, +38.6 ps        +7.1 ps, +22.3 ps
 Cells, synthesized                             73,798                    74,503
-Standard cells placed (with 840 spares)        84,075                    83,672
+Standard cells placed (with 840 spares)        84,075                    83,638
 Cells by threshold voltage, RVT/LVT/SLVT       90.3%, 7.7%, 2.1%         86.2%, 12.5%, 1.3%
 Flip-flops in LVT or SLVT                      210                       392
 Clock gates, clock tree buffers                967 SLVT, 1,557 LVT       967 SLVT, 1,529 LVT
-Hold buffers                                   2,854                     2,490
-Hold buffers on memory inputs                  1,247                     767
-Clock insertion at SS, skew at SS and FF       318.6 ps, 69.2, 51.0 ps   326.6 ps, 87.8, 62.6 ps
+Hold buffers                                   2,854                     2,412
+Hold buffers on memory inputs                  1,247                     235
+Clock insertion at SS, skew at SS and FF       318.6 ps, 69.2, 51.0 ps   334.0 ps, 88.9, 62.4 ps
 Port-register skew                             16.9 ps                   14.4 ps
-Power at the workload                          79.5 mW                   86.8 mW
+Power at the workload                          79.5 mW                   86.9 mW
   Macros with the estimates                    43.3 mW                   47.2 mW
   Flip-flops                                   17.4 mW                   19.0 mW
   Clock tree buffers                           8.0 mW                    9.0 mW
@@ -308,10 +428,12 @@ Power at the workload                          79.5 mW                   86.8 mW
   Spare cells                                  0.2 mW                    0.2 mW
   Leakage, all parts                           1.22 mW                   1.22 mW
 Static IR drop, VDD and VSS                    1.29%, 1.05%              1.14%, 1.25%
-Wire length                                    651,316 um                633,841 um
+Wire length                                    651,316 um                634,003 um
 =============================================  ========================  ========================
 
-Power rose by 7.3 mW, close to the 10% of the clock: the dynamic parts scale
+The clock figures of 2.0 rest on OpenROAD's extraction, those of 1.4 on the
+router's (run 36's tree, the same as run 38's, read 326.6 ps, 87.8 and
+62.6 ps on the router's extraction). Power rose by 7.4 mW, close to the 10% of the clock: the dynamic parts scale
 with the period, and leakage stays at 1.22 mW, nearly all of it the memories'
 (1.16 mW). LVT cells take 12.5% of the layout, in the lanes' trellis at about
 15% of each lane's cells, and SLVT only the 839 cells that synthesis placed,
@@ -321,9 +443,12 @@ Not run
 -------
 
 ``make change`` and ``make metal`` take the final layout of 2.0, and neither
-was run on it in this release. The handoff check and the memory-input target
-stand open in ``signoff/pending``. No trial tested a memory lead beyond 10 ps
-ahead of the earliest register, which the 70 ps skew budget at FF leaves no
-room for. The flow's determinism was not checked at another thread count at
-909 ps.
+was run on it in this release; their own ECO scripts still time the
+router's extraction. No trial tested a memory lead beyond 10 ps ahead of the
+earliest register, which the 70 ps skew budget at FF leaves no room for. The
+flow's determinism was not checked at another thread count at 909 ps. The
+take-back takes each buffer's delay off the worst path through it and adds
+it to every end behind it, also where that end's worst path passes other
+taken buffers, which keeps more buffers than the ends need; a count path
+by path was not tried.
 

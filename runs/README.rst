@@ -114,6 +114,15 @@ Run    Record                          Commit     Stage reached    WNS (ps)  TNS
 36     ``15_release_2_0.rst``          f1e9005    GDS, sign-off    +37.4     0         +5.8     0         0      53,897
 37     ``15_release_2_0.rst``          03c7b17    GDS, release     +37.4     0         +5.8     0         0      53,897
                                                   sign-off
+38a    ``15_release_2_0.rst``          scratch    ECO to GDS,      +37.5     0         +7.1     0         n/a    53,897
+                                                  sign-off slack
+38     ``15_release_2_0.rst``          3daaee5    GDS, sign-off    +37.5     0         +7.1     0         0      53,897
+39     ``15_release_2_0.rst``          a20a0e0    GDS, release     +37.5     0         +7.1     0         0      53,897
+                                                  sign-off
+38b    ``15_release_2_0.rst``          scratch    ECO to GDS,      n/a       n/a       +7.2     0         n/a    53,897
+                                                  own checks
+40     ``15_release_2_0.rst``          a3d50ac    GDS, release     +37.5     0         +7.1     0         0      53,897
+                                                  sign-off
 =====  ==============================  =========  ===============  ========  ========  =======  ========  =====  ==========
 
 Run 2's slack is the synthesis tool's own path report with ideal clocks and no
@@ -173,13 +182,19 @@ second at the commit that adds the lane flag proof and the last scripts.
 
 Run 20a is sign-off's timing group alone on the final layout of release 1.4
 with the constraints at 909 ps, the starting point of release 2.0. Runs 28 to
-36 are the layouts of release 2.0 at 909 ps, each from an empty or partly
+38 are the layouts of release 2.0 at 909 ps, each from an empty or partly
 rebuilt build with the working tree of its commit. Setup and hold are
 sign-off's where the sign-off command reached ``slack``, and else the flow's
 figures after the routed layout's repair (28, 30a to 30c, 33 before it was
 stopped). Run 31 stopped at ``equiv`` before its timing. Trials 30a to 30c
-ran to GDS in scratch build folders with the own checks but no sign-off.
-Run 36 is the whole sign-off run of release 2.0 whose figures
-``runs/signoff.csv`` holds under ``mapd-fast``, and run 37 its release run
-from a clean clone.
+ran to GDS in scratch build folders with the own checks but no sign-off;
+trial 38a took run 36's routed layout through the changed ECO to GDS, with
+the views, the own clock and hold checks and sign-off's ``slack``,
+``electrical`` and ``clocks`` groups, and trial 38b the same layout through
+the ECO after its steps moved into shared procedures, with the views and own
+checks (its hold is the flow's). Run 36 was the whole sign-off run of
+release 2.0 until run 38 replaced it; run 38's figures are those that
+``runs/signoff.csv`` holds under ``mapd-fast``, and runs 39 and 40 are its
+release runs from clean clones, the second at the commit of release 2.0
+(run 37 was run 36's).
 
