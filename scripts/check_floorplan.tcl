@@ -71,8 +71,8 @@ foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
 # Utilization at the floorplan
 # Cells of the synthesized netlist, each flip-flop at the size of the scan
 # flip-flop that replaces it after the floorplan, and the macros over the
-# core. The outline was set from 46% at RTL freeze and stays fixed, so the
-# netlist must fit it at no more than 46% and one point.
+# core. The outline is given, so the netlist must fill it within one point
+# of the figure that the plan derives.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set netlist_area 0.0
 set file [open $::env(NETLIST)]
@@ -87,10 +87,11 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set utilization [expr {100.0 * $netlist_area / $core_area}]
-if {$utilization > 47.0} {
-  fail "utilization at the floorplan is [format %.2f $utilization]%, over the 46% (and one point) that set the outline"
+set planned [dict get $settings MAPD_PLAN_UTILIZATION]
+if {abs($utilization - $planned) > 1.0} {
+  fail "utilization at the floorplan is [format %.2f $utilization]%, more than one point from the planned $planned%"
 } else {
-  pass "utilization at the floorplan [format %.2f $utilization]% of [format %.1f $core_area] um2 (46% set the outline at freeze)"
+  pass "utilization at the floorplan [format %.2f $utilization]% of [format %.1f $core_area] um2 (planned $planned%)"
 }
 
 # Macros

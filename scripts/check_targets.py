@@ -363,7 +363,7 @@ def main():
     parser.add_argument("--db-tool", default="openroad", help="program that reads the floorplan database")
     parser.add_argument("--netlist", default="build/final/mapd.v")
     parser.add_argument("--def", dest="layout", default="build/final/mapd.def")
-    parser.add_argument("--utilization", type=float, default=46.0)
+    parser.add_argument("--utilization", type=float, required=True, help="the plan's utilization at the floorplan, in %%")
     parser.add_argument("--utilization-tolerance", type=float, default=1.0)
     parser.add_argument("--slvt-limit", type=float, default=32.0)
     parser.add_argument("--aspect", type=float, default=2.0)
@@ -394,10 +394,10 @@ def main():
         say(f"missing LEF: {' '.join(missing)}")
 
     # Utilization at floorplan
-    # The outline was set at RTL freeze from 46% utilization and stays fixed,
-    # so a later netlist must fit it at no more than that figure.
-    target = "utilization at floorplan, outline fixed at freeze"
-    limit = f"<= {arguments.utilization + arguments.utilization_tolerance:g} % (set at {arguments.utilization:g} %)"
+    # The outline is given, so the floorplan must fill it within a point of
+    # the plan's figure.
+    target = "utilization at floorplan, against the plan"
+    limit = f"{arguments.utilization:g} % +/- {arguments.utilization_tolerance:g}"
     try:
         if not os.path.isfile(arguments.floorplan_db):
             raise Unparsed(f"missing {arguments.floorplan_db}")
@@ -414,7 +414,7 @@ def main():
         utilization = 100 * used / core_area
         say(f"  core {core[0]:.2f} x {core[1]:.2f} um = {core_area:.1f} um2, instances {used:.1f} um2")
         row(target, limit, f"{utilization:.2f} %",
-            utilization <= arguments.utilization + arguments.utilization_tolerance)
+            abs(utilization - arguments.utilization) <= arguments.utilization_tolerance)
     except (Unparsed, OSError, subprocess.TimeoutExpired, ValueError) as error:
         say(f"utilization: {error}")
         row(target, limit, "not measured", False)

@@ -6,7 +6,7 @@
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_FINAL_DIR ?= build/final
 HANDOFF_DB        ?= build/flow/results/asap7/mapd/base/6_final.odb
-SIGNOFF_DIR       ?= build/signoff/mapd-fast
+SIGNOFF_DIR       ?= build/signoff/mapd-compact
 HANDOFF_THREADS   ?= 4
 HANDOFF_WORK       = $(HANDOFF_DIR)/work
 HANDOFF_COMMIT     = $(shell git rev-parse --short HEAD)

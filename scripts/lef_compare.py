@@ -92,12 +92,92 @@ def read_abstract(path):
     return macro
 
 
+def pin_edge(rect, size):
+    x0, y0, x1, y1 = rect
+    width, height = size
+    for edge, touches in (("south", y0 <= 0), ("north", y1 >= height), ("west", x0 <= 0), ("east", x1 >= width)):
+        if touches:
+            return edge
+    return None
+
+
+def edge_order(macro):
+    # Signal pins by edge, each edge from its west or south end
+    edges, faults = {}, []
+    for name, pin in macro["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if len(pin["shapes"]) != 1:
+            faults.append(f"pin {name} has {len(pin['shapes'])} shapes, expected one")
+            continue
+        layer, rect = pin["shapes"][0]
+        edge = pin_edge(rect, macro["size"])
+        if edge is None:
+            faults.append(f"pin {name} lies on no edge")
+            continue
+        along = (rect[0] + rect[2]) / 2 if edge in ("south", "north") else (rect[1] + rect[3]) / 2
+        edges.setdefault(edge, []).append((along, name, layer))
+    for edge in edges:
+        edges[edge].sort()
+    return edges, faults
+
+
+def compare_order(reference, abstract, size, group_gap, tolerance):
+    faults = []
+    if abstract["size"] != size:
+        faults.append(f"size: {abstract['size']} against the outline {size}")
+    if reference["name"] != abstract["name"]:
+        faults.append(f"name: {abstract['name']} against {reference['name']}")
+    for name in sorted(set(reference["pins"]) | set(abstract["pins"])):
+        if name not in abstract["pins"]:
+            faults.append(f"pin {name} is missing")
+        elif name not in reference["pins"]:
+            faults.append(f"pin {name} is new")
+        else:
+            old, new = reference["pins"][name], abstract["pins"][name]
+            if (old["direction"], old["use"]) != (new["direction"], new["use"]):
+                faults.append(f"pin {name}: {new['direction']} {new['use']} against {old['direction']} {old['use']}")
+            if sorted({layer for layer, _ in old["shapes"]}) != sorted({layer for layer, _ in new["shapes"]}):
+                faults.append(f"pin {name}: layers differ")
+    old_edges, old_faults = edge_order(reference)
+    new_edges, new_faults = edge_order(abstract)
+    faults += [f"reference {fault}" for fault in old_faults] + new_faults
+    groups = 0
+    for edge in sorted(set(old_edges) | set(new_edges)):
+        old_names = [name for _, name, _ in old_edges.get(edge, [])]
+        new_names = [name for _, name, _ in new_edges.get(edge, [])]
+        if old_names != new_names:
+            first = next((index for index, pair in enumerate(zip(old_names, new_names)) if pair[0] != pair[1]),
+                         min(len(old_names), len(new_names)))
+            faults.append(f"{edge} edge: order differs from pin {first} on ({len(new_names)} pins against {len(old_names)})")
+            continue
+        # Pitch inside each group of the reference
+        old_places = [along for along, _, _ in old_edges[edge]]
+        new_places = [along for along, _, _ in new_edges[edge]]
+        for index in range(1, len(old_places)):
+            old_step = old_places[index] - old_places[index - 1]
+            new_step = new_places[index] - new_places[index - 1]
+            if old_step > group_gap:
+                groups += 1
+                if new_step <= group_gap:
+                    faults.append(f"{edge} edge: {old_names[index - 1]} and {old_names[index]} run into one group")
+            elif abs(new_step - old_step) > tolerance:
+                faults.append(f"{edge} edge: {old_names[index - 1]} to {old_names[index]} {new_step:.3f} um apart "
+                              f"against {old_step:.3f}")
+    return faults, groups
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the pins and outline of a LEF abstract with a reference")
     parser.add_argument("--reference", required=True)
     parser.add_argument("--lef")
     parser.add_argument("--write-record", help="write the reference's pins and outline to this file and stop")
     parser.add_argument("--source", default="an abstract", help="where the reference came from, for the record's header")
+    parser.add_argument("--order", action="store_true",
+                        help="compare pin names, directions, layers, edges, order and pitch in a new outline")
+    parser.add_argument("--size", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="the new outline, with --order")
+    parser.add_argument("--group-gap", type=float, default=2.0, help="pins further apart than this start a new group")
+    parser.add_argument("--pitch-tolerance", type=float, default=0.048, help="one M5 track")
     arguments = parser.parse_args()
     try:
         reference = read_reference(arguments.reference)
@@ -114,6 +194,25 @@ def main():
         print(f"lef-compare: {error}")
         print("lef-compare: FAIL")
         sys.exit(1)
+
+    if arguments.order:
+        if not arguments.size:
+            print("lef-compare: --order needs the new outline as --size")
+            print("lef-compare: FAIL")
+            sys.exit(1)
+        faults, groups = compare_order(reference, abstract, tuple(arguments.size), arguments.group_gap,
+                                       arguments.pitch_tolerance)
+        print(f"lef-compare: {arguments.lef}: {abstract['name']}, SIZE {abstract['size'][0]:g} BY {abstract['size'][1]:g}, "
+              f"{len(abstract['pins'])} pins; reference {arguments.reference}: SIZE {reference['size'][0]:g} BY "
+              f"{reference['size'][1]:g}, {len(reference['pins'])} pins, {groups} gaps between groups")
+        for fault in faults[:20]:
+            print(f"lef-compare:   {fault}")
+        if faults:
+            print(f"lef-compare: FAIL ({len(faults)} differences)")
+            sys.exit(1)
+        print("lef-compare: PASS (outline as given; every pin's name, direction, use and layers, each edge's order "
+              "and the pitch inside each group are equal)")
+        return
 
     faults = []
     for key in ("name", "size", "origin"):

@@ -16,8 +16,9 @@ TARGETS_FLOORPLAN_DB ?= build/flow/results/asap7/mapd/base/2_floorplan.odb
 TARGETS_DB_TOOL      ?= $(or $(patsubst OPENROAD_EXE=%,%,$(filter OPENROAD_EXE=%,$(FLOW_TOOL_VARIABLES))),openroad)
 TARGETS_NETLIST      ?= build/final/mapd.v
 TARGETS_DEF          ?= build/final/mapd.def
+TARGETS_UTILIZATION  ?= $(shell sed -n 's/^export MAPD_PLAN_UTILIZATION *= *//p' flow/config.mk)
 CHECK_TARGETS_COMMAND = python3 scripts/check_targets.py --floorplan-db $(TARGETS_FLOORPLAN_DB) \
-    --db-tool $(TARGETS_DB_TOOL) --netlist $(TARGETS_NETLIST) --def $(TARGETS_DEF)
+    --db-tool $(TARGETS_DB_TOOL) --netlist $(TARGETS_NETLIST) --def $(TARGETS_DEF) --utilization $(TARGETS_UTILIZATION)
 
 # Clock insertion delay, skew and macro alignment at SS and FF
 CLOCK_DEF     ?= build/final/mapd.def
