@@ -200,10 +200,9 @@ proc clock_root {net} {
   return {none {}}
 }
 
-# Clock arrivals of the start, on its extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file join $eco_dir mapd_start.spef]
-read_spef [file join $eco_dir mapd_start.spef]
+# Clock arrivals of the start, on OpenROAD's extraction, which equals sign-off's
+source [file join [file dirname [info script]] extract_timing.tcl]
+extract_for_timing [file join $eco_dir mapd_start.spef]
 
 # Driver and parent net of a clock leaf
 proc net_driver {net} {
@@ -592,9 +591,7 @@ proc corner_slack {corner path} {
 
 proc timing_figures {tag} {
   global eco_dir
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef [file join $eco_dir mapd_$tag.spef]
-  read_spef [file join $eco_dir mapd_$tag.spef]
+  extract_for_timing [file join $eco_dir mapd_$tag.spef]
   set figures {}
   foreach corner {slow fast} {
     lappend figures setup_$corner [corner_slack $corner max] hold_$corner [corner_slack $corner min]
