@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/mapd.pins flow/pins.tc
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/scan_domains.tcl flow/spares.tcl flow/group_cells.tcl flow/release_scan_enable.tcl flow/restore_scan_enable.tcl flow/report.tcl flow/place_report.tcl
 CTS_INPUTS       := $(wildcard tools/tree_even.tcl) flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/scan_domains.tcl flow/group_cells.tcl
 ROUTE_INPUTS     := flow/fastroute.tcl flow/route_report.tcl
-ECO_INPUTS       := flow/eco.tcl flow/group_cells.tcl flow/release_scan_enable.tcl flow/final_setup.tcl scripts/extract_spef.tcl
+ECO_INPUTS       := flow/eco.tcl flow/extract_timing.tcl flow/group_cells.tcl flow/release_scan_enable.tcl flow/final_setup.tcl scripts/extract_spef.tcl
 GDS_INPUTS       := flow/final_setup.tcl scripts/gds_write.py
 CHECK_INPUTS     := scripts/check_floorplan.tcl flow/mapd.pins flow/config.mk
 PICTURE_INPUTS   := scripts/layout_picture.tcl scripts/scale_picture.py scripts/indexed_png.py
@@ -136,7 +136,7 @@ doc/layout.png: $(PICTURE_DEF) $(STAMPS)/picture.hash
 	python3 scripts/scale_picture.py $(BUILD)/picture/layout_full.png $@
 
 # IR drop map from sign-off's voltages
-IR_RESULTS ?= $(BUILD)/signoff/mapd-fast/ir
+IR_RESULTS ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/ir
 MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 ir-map: doc/ir_map.png
 doc/ir_map.png: $(IR_RESULTS)/VDD.voltage.csv $(IR_RESULTS)/VSS.voltage.csv scripts/ir_map.py scripts/indexed_png.py
@@ -162,7 +162,8 @@ CHANGE_LEFS    := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R
 CHANGE_BENCH    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 CHANGE_COPY_INPUTS  = design.json $(RTL_FILES) $(wildcard tb/* model/* tests/cases/*) $(CHANGE_PATCHES) scripts/eco_copy.py
 CHANGE_PATCH_INPUTS = $(CHANGE_SYNTH) $(FINAL_DIR)/mapd.v scripts/eco_patch.py $(CHANGE_EDIT)/settings.txt
-CHANGE_EDIT_INPUTS  = $(CHANGE_EDIT)/patch.tcl $(FINAL_DIR)/mapd.def flow/functional_eco.tcl flow/release_scan_enable.tcl
+CHANGE_EDIT_INPUTS  = $(CHANGE_EDIT)/patch.tcl $(FINAL_DIR)/mapd.def flow/functional_eco.tcl flow/extract_timing.tcl \
+                      flow/release_scan_enable.tcl scripts/extract_spef.tcl
 CHANGE_FINAL_INPUTS = $(GDS_INPUTS) scripts/eco_chains.py $(CTS_DIR)/chains.txt
 
 # Stop at once without the change's patches
@@ -204,6 +205,7 @@ $(CHANGE_RESULTS)/5_route.odb: $(STAMPS)/change_edit.hash
 	cp $(FLOW_RESULTS)/6_final.odb $(CHANGE_RESULTS)/eco_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(CHANGE_RESULTS)/eco_start.sdc
 	$(FLOW) FLOW_VARIANT=change MAPD_ECO_CHANGE_DIR=$(CURDIR)/$(CHANGE_EDIT) MAPD_ECO_CHANGE_PATCH=$(CURDIR)/$(CHANGE_EDIT)/patch.tcl \
+	  MAPD_EXTRACTOR=$(OPENROAD) \
 	  RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=5_5_change run
 	cp $(FLOW_RESULTS)/5_route.sdc $(CHANGE_RESULTS)/5_route.sdc
 
@@ -390,18 +392,22 @@ metal-picture:
 
 # Sign-off
 # The command's verdict, the hand-off views with their check, the project's
-# own checks and the abstract's pins and outline against release 1.4's record
-# all decide. The views take their reports from the sign-off run, and the
-# clock tree check reads their parasitics. SIGNOFF_FLAGS takes --record for a
-# run whose figures are to be kept, or --release.
+# own checks and the abstract's pins against release 1.4's record all decide.
+# The outline is the derivative's, so the pins are compared by name, edge,
+# order and pitch inside each group, with the outline of flow/config.mk. The
+# views take their reports from the sign-off run, and the clock tree check
+# reads their parasitics. SIGNOFF_FLAGS takes --record for a run whose
+# figures are to be kept, or --release.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIG  := signoff/mapd_fast.toml
+SIGNOFF_CONFIG  := signoff/mapd_compact.toml
+SIGNOFF_NAME    := $(shell sed -n '1,/^\[/s/^name *= *"\(.*\)"/\1/p' $(SIGNOFF_CONFIG))
 ABSTRACT_RECORD := flow/abstract_1_4.txt
+DIE_SIZE        := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk))
 signoff: gds signoff/mapd_power.toml
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(BUILD)/signoff/mapd-fast $(SIGNOFF_FLAGS); command=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(BUILD)/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS); command=$$?; \
 	  $(MAKE) --no-print-directory handoff; views=$$?; \
 	  $(MAKE) --no-print-directory own-checks; own=$$?; \
-	  python3 scripts/lef_compare.py --reference $(ABSTRACT_RECORD) --lef $(BUILD)/handoff/mapd.lef; lef=$$?; \
+	  python3 scripts/lef_compare.py --reference $(ABSTRACT_RECORD) --lef $(BUILD)/handoff/mapd.lef --order --size $(DIE_SIZE); lef=$$?; \
 	  echo "signoff: command exit $$command, hand-off exit $$views, own checks exit $$own, abstract exit $$lef"; \
 	  [ $$command -eq 0 ] && [ $$views -eq 0 ] && [ $$own -eq 0 ] && [ $$lef -eq 0 ]
 
@@ -413,11 +419,12 @@ HOLD_WORK ?= $(BUILD)/hold
 hold-classes:
 	python3 scripts/hold_classes.py --def $(HOLD_DEF) --spef $(HOLD_SPEF) --work $(HOLD_WORK) --table $(HOLD_WORK)/table.rst
 
-# Pins and outline of the hand-off abstract against those of an earlier
-# release, given as its abstract or as a record of one (release 1.4's by default)
+# Pins of the hand-off abstract against those of an earlier release, given as
+# its abstract or as a record of one (release 1.4's by default), in the
+# outline of flow/config.mk
 LEF_REFERENCE ?= $(ABSTRACT_RECORD)
 compare-lef:
-	python3 scripts/lef_compare.py --reference $(LEF_REFERENCE) --lef $(BUILD)/handoff/mapd.lef
+	python3 scripts/lef_compare.py --reference $(LEF_REFERENCE) --lef $(BUILD)/handoff/mapd.lef --order --size $(DIE_SIZE)
 
 # Share of cycles in which each clock gate is open at the workload
 enable-activity: $(NETLIST)

@@ -24,10 +24,13 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outline
-# Fixed at RTL freeze to the 2:1 outline that scripts/outline.tcl derives
-# from the netlist at 46% utilization (make outline prints it).
-export DIE_AREA  = 0 0 328.32 164.16
-export CORE_AREA = 2.16 2.16 326.16 162.00
+# The compact derivative's 2:1 outline, given by its limits, with core
+# margins of 2.16 um. The netlist's cells at their scan sizes and the macros
+# fill 59.7% of the core (the specification, "Compact derivative"), against
+# 46% in the outline of RTL freeze that scripts/outline.tcl derives.
+export DIE_AREA  = 0 0 280.26 140.13
+export CORE_AREA = 2.16 2.16 278.10 137.97
+export MAPD_PLAN_UTILIZATION = 59.7
 
 # Floorplan
 export PRE_FLOORPLAN_TCL    = $(MAPD_FLOW_DIR)/check_constraints.tcl
@@ -48,9 +51,11 @@ export MACRO_ROWS_HALO_Y    = 1.08
 export MAPD_SOFT_HALO       = 6.48
 
 # Lane bands sit above a strip for the front end and canceller along the
-# south edge, and lanes are sized for this density of their own cells.
-export MAPD_STRIP_HEIGHT    = 17.28
-export MAPD_LANE_DENSITY    = 0.50
+# south edge, and lanes are sized for this density of their own cells. The
+# compact outline takes a lower strip and denser lanes, which keeps the lanes,
+# the strip and the centre within 3 points of one another.
+export MAPD_STRIP_HEIGHT    = 12.96
+export MAPD_LANE_DENSITY    = 0.58
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
@@ -58,7 +63,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # Placement
-export PLACE_DENSITY          = 0.56
+export PLACE_DENSITY          = 0.66
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(MAPD_FLOW_DIR)/scan_stitch.tcl
@@ -82,8 +87,12 @@ export MAPD_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL
 
 # Repair, in the SDC's picoseconds
 # Slews are repaired to 80% of the limit, which leaves room for routed wires
-# that come out slower than their estimates.
+# that come out slower than their estimates. Memory inputs are repaired for
+# hold apart, at the ECO's 6 ps plus the 8.5 ps by which the placement
+# estimate read their hold better than the extraction at the 10th percentile
+# in release 2.0.
 export HOLD_SLACK_MARGIN   = 20
+export MAPD_MEMORY_HOLD_MARGIN = 15
 export SETUP_SLACK_MARGIN  = 0
 export SLEW_MARGIN         = 20
 export SKIP_REPORT_METRICS = 1

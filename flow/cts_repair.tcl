@@ -346,7 +346,37 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
 
 # Repair setup and hold, then legalize
+# Memory inputs are repaired for hold apart, to a margin of their own that
+# allows for how much the placement estimate understates their hold slack
+# against the extraction of the routed layout. They are kept out of the first
+# repair by a hold exception, which the second repair's margin replaces.
+proc hold_buffer_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set memory_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lappend memory_inputs [sta::find_pin "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+set_false_path -hold -to $memory_inputs
 repair_timing_helper
+unset_path_exceptions -hold -to $memory_inputs
+set before [hold_buffer_count]
+repair_timing -hold -hold_margin $::env(MAPD_MEMORY_HOLD_MARGIN) -verbose
+puts "cts: [expr {[hold_buffer_count] - $before}] hold buffers added for [llength $memory_inputs] memory inputs\
+      at a margin of $::env(MAPD_MEMORY_HOLD_MARGIN) ps, [hold_buffer_count] hold buffers in all"
 group_added_cells
 detailed_placement
 check_placement -verbose
