@@ -1637,3 +1637,296 @@ Clock insertion at SS                 at most 380 ps   334.0 ps
 Static IR drop, VDD and VSS           1.42%, 1.16%     1.14%, 1.25%
 ====================================  ===============  ===============
 
+
+Compact derivative
+------------------
+
+Release 3.0 is release 2.0 in a smaller slot on the spine: the same RTL
+(``LANES = 4``, nine macros), the same function and clocks (``clk_core`` at
+909 ps), the same port budgets and pins, in a die of 280.26 x 140.13 um
+(39,273 um2, 27% less than 53,897 um2), 2:1 with the long edge south. The
+limits are those of the 1.1 GHz grade with the new outline as a goal. Release
+2.0 keeps its limits and builds from its commit.
+
+Release 2.0 as measured
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The figures below were measured on release 2.0's final layout (release run
+40's DEF, with OpenROAD's extraction of it, the same as sign-off's) by
+``scripts/measure_layout.tcl`` and ``scripts/measure_layout.py``, one corner a
+session. The run record "Release 3.0" keeps the whole report.
+
+==========================  =======  ========  ======================================
+Unit or class               Cells    Area      Place in 2.0
+                                     (um2)
+==========================  =======  ========  ======================================
+Lanes 0 to 3, each          11,108   1,907     own region, 50% dense
+                            to       to
+                            11,365   1,931
+LMS estimator               20,595   4,208     centre, no region
+ICI canceller               4,298    911       front-end strip
+Corner turn                 1,342    256       centre
+Front end                   206      46        front-end strip
+Registers                   2,302    514       centre
+Hold buffers                2,412    193       with their loads
+Clock tree buffers          1,529    214       with their loads
+Repair and ECO cells        4,988    449       with their loads
+Spare cells                 840      109       grid over the core
+All standard cells          83,638   14,575
+Macros                      9        8,717
+==========================  =======  ========  ======================================
+
+The lane regions hold 1,991 to 2,048 um2 of their own cells (50% of the
+region less its macros), the front-end strip 1,022 um2 (54%), and the centre
+between the lanes 5,174 um2 of unregioned cells (27%). Signals took 586,345 um
+of wire and clocks 47,658 um, 25% of it on M3, 24% on M4, 16% on M5, 15% on
+M2, 14% on M6 and 6% on M7.
+
+Global routing used 14.5% of the tracks. The guides of the routed run, one
+track a net in each gcell it crosses, against the tracks left after the
+supply wires, macro obstructions and the flow's reserve, give:
+
+==============================  ======  ======  ======  ======  ======  ======
+Area (share of usable tracks)   M2      M3      M4      M5      M6      M7
+==============================  ======  ======  ======  ======  ======  ======
+Lane 0 (densest lane)           15%     36%     34%     18%     18%     21%
+Centre between the lanes        10%     20%     23%     10%     14%     11%
+10 um ring round an alpha       16%     30%     38%     16%     26%     14%
+memory (lane 0)
+10 um ring round a register     8%      25%     19%     19%     11%     21%
+file (lane 0)
+10 um ring round the table      9%      17%     23%     10%     14%     10%
+Whole core                      11%     24%     26%     11%     14%     13%
+==============================  ======  ======  ======  ======  ======  ======
+
+M4 over the alpha memories' pin edges is the fullest layer, and 1.2% of its
+gcells there exceed their usable tracks, which the detailed router resolved.
+
+The main buses, worst setup path at SS, driver to load:
+
+==========================================  ==============  ========  ==========
+Bus                                         Distance        Delay     Slack
+                                            (um, worst)     (ps)      (ps)
+==========================================  ==============  ========  ==========
+Spine pin to the front end                  65              199       +163.6
+Sample from the corner turn to lane 0       164             493       +319.5
+(farthest lane)
+Alpha word to the LLR unit, lane 0          33              658       +147.2
+Table word to lane 1 (farthest)             177             400       +390.2
+LLR from lane 0's register file to the      199             672       +139.7
+corner turn
+``llr_data`` register to its pin            78              276       +195.1
+Decision slice to ``right_dec_out``         209             343       +463.2
+Decision register to its pin                21              185       +116.9
+Decision pin to its register                120             163       +123.4
+==========================================  ==============  ========  ==========
+
+On the long nets, wire takes 0.08 to 0.13 ps a um, and a repeated stage of
+wire and buffer about 1 ps a um on M4 to M7 (0.93 on M6 with ``BUFx3``). The
+extraction gives 18 to 25 ohm and 0.12 to 0.15 fF a um on M4 and M5, and 12
+to 19 ohm and 0.13 to 0.17 fF a um on M6 and M7.
+
+At the 1,888 memory inputs the placement estimate, which the tree step's hold
+repair times, reads hold at FF 3.2 ps better than the extraction at the
+median, 8.5 ps better at the 10th percentile and at most 18.0 ps better (2.8 ps
+worse at the 90th percentile). Data and clock both arrive 28 to 43 ps earlier
+on the extracted wires, so the slack moves by the difference of two larger
+shifts.
+
+Outline and utilization
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The core keeps margins of 2.16 um, so it is 275.94 x 135.81 um (37,475 um2,
+503 rows). The die is on the row grid (519 rows) and the site grid, and the
+core's origin at (2.16, 2.16) keeps every macro origin on the 0.432 by 2.16 um
+grid of "Floorplan". The synthesized netlist's standard cells at their scan
+sizes take 13,646 um2 and the macros 8,717 um2, so the floorplan check's
+utilization is 22,363 / 37,475 = 59.7% (43.2% in release 2.0's core). With the
+taps, about 4,000 cells of 0.03 um2, the targets check counts about 60.0%. Both
+must stay within one point of 59.7% (``MAPD_PLAN_UTILIZATION``). Of the core,
+8,717 um2 are macros and about 2,000 um2 their hard halos, which leaves about
+26,750 um2 for standard cells. Release 2.0's final cells (14,575 um2) fill 54%
+of that.
+
+Floorplan
+^^^^^^^^^
+
+The floorplan keeps the data flow and the arrangement of "Floorplan", scaled
+by its settings. The scripts are those of release 2.0, and only the outline,
+the strip height and the lane density change.
+
+.. code-block:: text
+
+                                 north: clocks, resets, APB, scan
+   +--------------------------------------------------------------------------+
+   | [alpha 0]  lane 0  [RF 0] | [table] LMS regs  | [RF 3]  lane 3  [alpha 3] |
+   |                           |                    |                          |
+   | [alpha 1]  lane 1  [RF 1] | corner turn  LMS   | [RF 2]  lane 2  [alpha 2] |
+   | left dec  .......  front end and canceller strip  .......       right dec |
+   +--------------------------------------------------------------------------+
+     left_dec_*     spine_valid spine_data   llr_valid llr_data    right_dec_*
+
+The south strip is 12.96 um high (17.28 um in 2.0), so the lane bands grow to
+57.11 um (54.95 um with the old strip) and the front end and canceller get a
+wider, lower region. The bands lie from y = 19.44 to 76.55 um and from 80.87
+to 137.97 um, with 4.32 um channels as before. With a lane density of 58%
+(``MAPD_LANE_DENSITY``, 50% in 2.0), each lane is 92.2 um wide. The centre
+between the lanes is 91.9 um wide, and its 20 um clearance to the table is
+kept (the lanes could grow to 101.0 um before it binds).
+
+=========================  ============  ==================  ===============
+Macro                      Orientation   Origin (um)         Pins face
+=========================  ============  ==================  ===============
+Alpha memories, lanes 0, 1  ``MY``       (2.160, 86.40),     east, the lane
+                                         (2.160, 23.76)
+Alpha memories, lanes 3, 2  ``R0``       (244.512, 86.40),   west, the lane
+                                         (244.512, 23.76)
+Register files, lanes 0, 1  ``R0``       (83.808, 95.04),    west, the lane
+                                         (83.808, 34.56)
+Register files, lanes 3, 2  ``MY``       (188.352, 95.04),   east, the lane
+                                         (188.352, 34.56)
+Branch table               ``MY``        (123.120, 90.72)    east, the LMS
+=========================  ============  ==================  ===============
+
+Each macro keeps its hard row halo of 2.16 by 1.08 um and the 6.48 um soft
+keep-out on its pin side. The register files stand 96.2 um apart across the
+centre, and the rows between the table's halo and the lane regions are 26.6 um
+long on the west and 27.7 um on the east, so no row piece is shorter than 14 um and every row gets
+its taps.
+
+The placement density of each region, own cells at synthesis and with the
+growth seen in 2.0 up to the final layout, over the region less its macros:
+
+========================  ==========  ==============  ===========  ===========
+Region                    Box (um)    Area less       At           Final
+                                      macros (um2)    synthesis    (planned)
+========================  ==========  ==============  ===========  ===========
+Lane, each                92.2 x      3,473           56%          59%
+                          57.11
+Front end and canceller   127.3 x     1,650           58%          62%
+                          12.96
+Centre (no region)        91.9 x      9,333           54%          59%
+                          118.5
+Decision ends, each       24.0 x      207             2%           2%
+                          8.64
+========================  ==========  ==============  ===========  ===========
+
+The centre's final figure counts every unregioned cell of 2.0 there (5,480
+um2), which overstates it, because hold, repair and spare cells spread over
+the whole core and the strip leaves 50 um on each side of the front end. The
+regions are balanced within 3 points, against 27% to 54% in 2.0. The global
+placer's target density is 0.66 (``PLACE_DENSITY``, 0.56 in 2.0), above the
+densest region at the final.
+
+Routing demand
+^^^^^^^^^^^^^^
+
+Wire grows with the cells' spread and shrinks with the die. Within a region,
+nets shorten with the square root of the density (50% to 59%, 0.92), and the
+buses across the die with its width (0.85). Taking two thirds of
+2.0's wire as local to a unit, 3.0 is planned at about 570,000 um (634,003 um
+in 2.0), on 28% less core area: 1.24 times the demand per unit area. On that
+scaling the densest lane comes to about 45% of its usable M3 and 42% of M4,
+the ring round an alpha memory to about 48% of M4, and the core to 32% of M4. Each stays
+under half of the usable tracks, so global routing is planned without
+overflow, and the M4 gcells over the alpha memories' pin edges stay the ones
+to watch in each congestion map.
+
+Buses
+^^^^^
+
+The buses shorten with the die. Scaled by the die's width (0.85) at about 1 ps
+a um on the repeated layers, the farthest sample path (lane 0, 164 um) comes
+to about 140 um and gains about 25 ps, the farthest table word (177 um) about
+150 um, and the LLR return from lane 0's register file (199 um) about 170 um,
+with +139.7 ps of slack to start from. The alpha word stays inside its lane,
+whose width is 92.2 um against 87.0 um, so its worst path (33 um, +147.2 ps)
+does not change in kind. The decision paths keep their structure, since the
+decision registers stay in their end regions by their pins. The pins of each
+end group stand within 12.6 um of the die's corner, as before, and the
+decision slice to ``right_dec_out`` (209 um in 2.0) shortens to about 180 um.
+No bus is expected to come near failing, so no register is added and the
+latencies stay as they are.
+
+Pins
+^^^^
+
+The pins keep their names, edges, order and pitch. The pin-order file is the
+same, and its groups are centred at the same shares of the die width, so each
+group moves with the width: the left-neighbor group centres at 12.6 um and
+the right-neighbor group at 267.6 um, each within 18 um of its end of the
+die, and the spine and LLR group at 140.1 um. The 66 pins of that group take
+62.4 um at 0.96 um, the 85 pins of the APB group 40.8 um at 0.48 um round
+100.9 um on the north edge, and the scan groups stand 11.2 um apart. No two groups meet at the new
+width. ``make signoff`` compares the hand-off abstract with the record of
+release 1.4's abstract, which 2.0 kept, by name, direction, use, layer, edge,
+order along each edge and pitch inside each group, with the outline of
+``flow/config.mk``.
+
+Power grid and IR drop
+^^^^^^^^^^^^^^^^^^^^^^
+
+The grid is that of "Power grid and IR drop", with its straps counted from the
+core edge and its M9 straps placed from the die origin, so that each 16 um
+bump pad on the chip's 50 um grid covers two straps of its own rail. The die
+width of 280.26 um holds VDD bump columns at 0 to 250 um and VSS columns at 25
+to 275 um, and its height VDD rows at 0, 50 and 100 um and VSS rows at 25, 75
+and 125 um, 18 bumps a rail against 28 on VDD and 21 on VSS in
+2.0. The block draws about the same
+power on 27% less area, so about 37% more a unit area (2.21 against 1.61
+W/mm2), and the static drop, which with bumps at a fixed pitch scales with the
+current density, is expected at about 1.6% on VDD and 1.7% on VSS (1.14% and
+1.25% in 2.0), inside the 3% limit. Over a macro the local drop comes from the
+macro's own power under its own straps, which are unchanged: a 64x256 memory
+at 4.4 mW of estimate and a register file at 2.2 mW keep their 2.7 and 1.08 um
+strap pitches, and the grid round them carries the denser logic.
+
+Clock tree, hold and scan
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree keeps the settings and targets of "Speed grade 1.1 GHz": insertion at
+most 380 ps at SS, port registers within 40 ps at SS, skew at most 140 ps at
+SS and 70 ps at FF, and the memories' clock lead set from their inputs at FF.
+The tree spans 15% less in each direction, so insertion is expected under
+2.0's 334.0 ps. The scan chains keep their strips and order along the tree,
+and shift at 10 ns has over 9 ns to spare on every hop.
+
+The memory-input hold buffers of 2.0 were added by the tree step's repair at
+its 20 ps margin on estimated wires, and the ECO took 614 of 767 back where the
+extraction kept its 6 ps without them. The measured estimate reads hold at
+memory inputs up to 8.5 ps better than the extraction at the 10th percentile,
+so the tree step repairs memory inputs apart, at a margin of 6 + 8.5 = 15 ps
+(``MAPD_MEMORY_HOLD_MARGIN``), and every other endpoint at 20 ps as before.
+Nine inputs in ten then reach the routed ECO with its 6 ps on the extraction,
+and the ECO mends the rest and takes back what stays unneeded. The tree step
+reports the buffers that it adds for memory inputs, and the ECO those it takes
+back. The target stays at most 312 hold buffers on memory inputs and 8,000 in
+all.
+
+Spares
+^^^^^^
+
+The spare grid stays at 12 by 5 groups of 14 cells, 840 cells or about 1% of
+the placed cells. Over the smaller core the points stand 23.0 by 27.2 um apart,
+so a cell is at most 17.8 um from a point before the moves clear of the
+macros, and every cell stays within 25 um of a group.
+
+Wire length and power
+^^^^^^^^^^^^^^^^^^^^^
+
+The wire is planned at about 570,000 um, 10% less than 2.0's. The memories
+draw over half of 2.0's 86.9 mW and do not change. Of the rest (about 39 mW of
+flip-flops, tree, gates and logic) only the part that charges wires falls, so
+the block is planned at about 86.5 mW, under the 88 mW goal, and sign-off
+measures it at the first routed run.
+
+Targets of release 3.0
+^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off runs under ``signoff/mapd_compact.toml`` (``mapd-compact``) with the
+limits of the grade, the die area goal, and goals of 88 mW at the workload and
+40 ps of port-register skew. The own checks are those of release 2.0, with
+the utilization at the floorplan within one point of 59.7%. ``make signoff``
+compares the pins with release 1.4's record in the new outline. A target that
+three different, well-founded floorplans miss stays in ``signoff/pending``
+with its best figure and cause, and 2.0 then stays the signed-off release.
