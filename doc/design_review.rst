@@ -645,3 +645,146 @@ record "Release 2.0"). The model of S7 (about 127) counted only inputs that
 fail without a buffer; 88 of the 235 serve such inputs, and the other 147
 stay for the 6 ps margin, by a count that takes each buffer's whole delay
 off every end behind it.
+
+Compact derivative review
+-------------------------
+
+The plan of release 3.0 (specification, "Compact derivative") was read
+against the compact limits, the port budgets of the constraints, the flow's
+settings and floorplan scripts, and the sections of the specification that it
+keeps, before the first layout run in the 280.26 x 140.13 um outline. The
+cases were worked with the measurements of release 2.0's final layout, its
+sign-off drop report, the formulas of the macro, region, pin, grid and spare
+scripts evaluated with the new settings, and a resistive-sheet model of the
+supply grid with the bumps of each outline and the power of each macro and
+region. The model reproduces 2.0's drops (1.14% and 1.25%) with one scale
+factor for both rails (0.81 and 0.82). The cases were the outline and pins,
+the densest region's density and routing, the alpha word, a sample from its
+pin to lane 3, a decision input and output at SS with hold at FF and their
+3-cycle latency, the LLR return, a memory input with its lead and the new
+memory hold margin, IR drop over the lanes and macros, scan shift and the
+spares' reach.
+
+Several cases found no fault. Every pin group fits its edge at its pitch, with
+at least 5 um between groups (scan chain 6 ends at 76.2 um, the APB group
+spans 80.7 to 121.1 um), and the utilization of 59.7% (22,363 of 37,475 um2)
+checks. The alpha memories' and the table's origins follow from the scripts
+as planned. The buses shorten, so the alpha word (+147.2 ps in 2.0, inside its
+lane), the samples to lane 3 (+298.1 ps, and +157.7 ps from the canceller to
+the corner turn), the LLR return (+139.7 ps) and ``llr_data`` (+195.1 ps of
+the 400 ps budget) keep their margins. The decision registers stay within
+12.6 um of their pins, so the decision input (+123.4 ps) and output
+(+116.9 ps) stay inside their 550 ps budgets, hold at FF is unchanged in
+kind, and the 3-cycle latency needs no register. Scan shift keeps over 9 ns
+on its worst hop. The spare points, moved clear of the macros, leave the
+farthest cell 22.5 um from a group (under the table), inside 25 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Failing case (or finding)
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - IR drop is held to 3% only, while the integration notes give the
+       block 1.5% of it on each rail. The plan's own estimate (1.6% and
+       1.7%) is already over that share. It scales by current density alone,
+       but the bumps fall from 28 to 18 on VDD and from 21 to 18 on VSS. The
+       top VDD row is now at y = 100 um, so the north 40 um (alpha memories
+       0 and 3, the table, register files 0 and 3) is fed from below. In 2.0
+       that distance was 14 um. The grid model gives 1.9% on VDD over lane
+       3's alpha memory (276, 132), 1.7% over lane 0's, 1.6% over the table
+       and 1.2% on VSS.
+     - serious
+     - The block's 1.5% share is a goal of ``signoff/mapd_compact.toml``.
+       The M9 straps are 3.2 um wide (1.6 um), at the same pitch, which halves
+       the drop along them. No drop analysis was rerun before the first
+       layout run; the first run's sign-off measures it.
+     - Sign-off (IR drop), with the share as a goal
+   * - C2
+     - The densest region at the final is the front-end and canceller strip
+       (58% at synthesis, 62% planned), and the plan estimates no routing for
+       it. 2.0's measurements have no figure for it either. The strip is
+       12.96 um (48 rows) high and holds the canceller's 1,617 flip-flops.
+       It sits under the 66 spine and LLR pins, and the LLR nets, the
+       canceller to corner turn bus (up to 134 um) and the decision nets to
+       both ends all cross it.
+     - serious
+     - The strip has a density of its own, 50% (``MAPD_STRIP_DENSITY``),
+       which makes it 147.7 um wide. Its routing was not measured on 2.0; the
+       plan lists it among the areas to watch in each congestion map.
+     - ``make check-floorplan``, global route of the first layout run
+   * - C3
+     - The region densities are taken over the region less its macros. They
+       leave out the hard halos (326 um2 a lane) and the soft keep-outs
+       (484 um2), which the global placer also avoids. A lane's 1,944 um2 at
+       synthesis then fills 73% of the 2,663 um2 left to the global placer,
+       over ``PLACE_DENSITY`` 0.66. Its final 2,048 um2 fill 65% of the rows
+       outside the halos. In 2.0 these were 60% against 0.56.
+     - minor
+     - The plan's table gives the densities over the placer's rows too, and
+       ``PLACE_DENSITY`` is 0.75, two points over the lanes' 73%.
+     - ``make check-floorplan``, global placement report of the first run
+   * - C4
+     - ``MAPD_MEMORY_HOLD_MARGIN`` (15 ps) comes from the placement estimate
+       of the final layout against its extraction. The tree step times an
+       earlier placement, which repair, legalization and routing still move
+       (routing took up to 27 ps of hold in run 9). Even on 2.0's figures,
+       a tenth of the 1,888 inputs (about 190) come out under 6 ps, and the
+       worst about 3 ps under 0. The routed ECO must buffer those at the alpha
+       memories' pin edges, where M4 is the fullest layer (48% planned, 1.2%
+       of gcells over usable in 2.0). ``MAPD_MACRO_HOLD_AIM`` (25 ps, the old
+       20 ps margin and 5 ps) was left as it was.
+     - minor
+     - 2.0's tree-step database is kept only in the router's own format,
+       which OpenROAD cannot read, so the margin stays derived from the final
+       layout, and the plan expects about 190 inputs to be mended by the
+       routed ECO. The aim stays at 25 ps, with the reason in the plan. The
+       run record counts the memory-input buffers added before routing,
+       added by the ECO and taken back.
+     - ``make hold-check``, the ECO's log
+   * - C5
+     - The centre doubles its density (27% in 2.0, 54% at synthesis, 59%
+       planned) and holds the LMS estimator (20,595 cells) and every cross
+       bus, but its routing is not estimated. Local nets at the square root
+       of the density on half the area give about 1.5 times 2.0's demand,
+       so M4 at about 35% of usable and M3 at 30%. The table's own M4 guides
+       were already over usable in 2.0 (116%). The table now has 26.6 and
+       27.2 um of rows beside it.
+     - minor
+     - The plan's routing demand adds the centre and the table, to be
+       watched in each congestion map.
+     - Global route of the first layout run
+   * - C6
+     - The integration notes still give the 2.0 outline, a slice pitch of a
+       multiple of 50 um and at least 350 um, the bump counts and the pin
+       places. In 3.0 the pin groups move with the width: the neighbor
+       groups centre 12.6 um from their ends (14.8 um in 2.0), and the spine
+       and LLR pins span 108.9 to 171.3 um (133.0 to 195.4 um). The pin
+       comparison checks order and pitch, not places, so nothing flags what
+       the top must change.
+     - minor
+     - The integration notes get a part "Release 3.0" with the outline, the
+       smallest pitch (300 um), the pin places, the bumps a rail and the IR
+       share, written from the release run.
+     - Hand-off review of the integration notes
+   * - C7
+     - Arithmetic of the floorplan. For any lane area that gives 2.0's
+       register file origins, the east register files come to x = 187.920,
+       not 188.352 (280.26 um less a 92.2 to 92.3 um lane snaps to 435
+       grid steps). The register files then stand 95.8 um apart, the east
+       rows beside the table are 27.2 um, the centre is 91.4 um wide and the
+       east lanes 92.3 um. The APB group spans 40.3 um, the hard halos take
+       about 1,600 um2 (not 2,000), the strip leaves 62 and 86 um beside the
+       front end (not 50), and the spares reach 22.5 um after the moves
+       (17.8 um before).
+     - minor
+     - The macro table and the figures that follow from it are corrected.
+     - ``make check-floorplan`` (the macro script's log)
+
+The fixes in the table went into the plan, the flow's settings and the
+sign-off configuration before the first layout run in the new outline
+(run 41).

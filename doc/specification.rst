@@ -1752,8 +1752,9 @@ Floorplan
 ^^^^^^^^^
 
 The floorplan keeps the data flow and the arrangement of "Floorplan", scaled
-by its settings. The scripts are those of release 2.0, and only the outline,
-the strip height and the lane density change.
+by its settings. The scripts are those of release 2.0, and the outline, the
+strip's height and density, the lane density, the placement density and the
+M9 strap width change.
 
 .. code-block:: text
 
@@ -1768,11 +1769,12 @@ the strip height and the lane density change.
 
 The south strip is 12.96 um high (17.28 um in 2.0), so the lane bands grow to
 57.11 um (54.95 um with the old strip) and the front end and canceller get a
-wider, lower region. The bands lie from y = 19.44 to 76.55 um and from 80.87
+wider, lower region, sized for 50% of its own cells (``MAPD_STRIP_DENSITY``,
+2.0's figure), 147.7 um wide. The bands lie from y = 19.44 to 76.55 um and from 80.87
 to 137.97 um, with 4.32 um channels as before. With a lane density of 58%
 (``MAPD_LANE_DENSITY``, 50% in 2.0), each lane is 92.2 um wide. The centre
-between the lanes is 91.9 um wide, and its 20 um clearance to the table is
-kept (the lanes could grow to 101.0 um before it binds).
+between the lanes is about 91.4 um wide, and its 20 um clearance to the table
+is kept (the lanes could grow to 101.0 um before it binds).
 
 =========================  ============  ==================  ===============
 Macro                      Orientation   Origin (um)         Pins face
@@ -1783,40 +1785,45 @@ Alpha memories, lanes 3, 2  ``R0``       (244.512, 86.40),   west, the lane
                                          (244.512, 23.76)
 Register files, lanes 0, 1  ``R0``       (83.808, 95.04),    west, the lane
                                          (83.808, 34.56)
-Register files, lanes 3, 2  ``MY``       (188.352, 95.04),   east, the lane
-                                         (188.352, 34.56)
+Register files, lanes 3, 2  ``MY``       (187.920, 95.04),   east, the lane
+                                         (187.920, 34.56)
 Branch table               ``MY``        (123.120, 90.72)    east, the LMS
 =========================  ============  ==================  ===============
 
 Each macro keeps its hard row halo of 2.16 by 1.08 um and the 6.48 um soft
-keep-out on its pin side. The register files stand 96.2 um apart across the
+keep-out on its pin side. The register files stand 95.8 um apart across the
 centre, and the rows between the table's halo and the lane regions are 26.6 um
-long on the west and 27.7 um on the east, so no row piece is shorter than 14 um and every row gets
+long on the west and 27.2 um on the east, so no row piece is shorter than 14 um and every row gets
 its taps.
 
 The placement density of each region, own cells at synthesis and with the
 growth seen in 2.0 up to the final layout, over the region less its macros:
 
-========================  ==========  ==============  ===========  ===========
-Region                    Box (um)    Area less       At           Final
-                                      macros (um2)    synthesis    (planned)
-========================  ==========  ==============  ===========  ===========
-Lane, each                92.2 x      3,473           56%          59%
+========================  ==========  ==============  ===========  ===========  ===========
+Region                    Box (um)    Area less       At           Final        Placer's
+                                      macros (um2)    synthesis    (planned)    rows at
+                                                                                synthesis
+========================  ==========  ==============  ===========  ===========  ===========
+Lane, each                92.2 x      3,473           56%          59%          73%
                           57.11
-Front end and canceller   127.3 x     1,650           58%          62%
+Front end and canceller   147.7 x     1,914           50%          53%          50%
                           12.96
-Centre (no region)        91.9 x      9,333           54%          59%
+Centre (no region)        91.4 x      9,280           54%          59%          56%
                           118.5
-Decision ends, each       24.0 x      207             2%           2%
+Decision ends, each       24.0 x      207             2%           2%           2%
                           8.64
-========================  ==========  ==============  ===========  ===========
+========================  ==========  ==============  ===========  ===========  ===========
 
-The centre's final figure counts every unregioned cell of 2.0 there (5,480
-um2), which overstates it, because hold, repair and spare cells spread over
-the whole core and the strip leaves 50 um on each side of the front end. The
-regions are balanced within 3 points, against 27% to 54% in 2.0. The global
-placer's target density is 0.66 (``PLACE_DENSITY``, 0.56 in 2.0), above the
-densest region at the final.
+The last column leaves out what the global placer avoids as well, the hard
+halos (326 um2 a lane) and the soft keep-outs on the macros' pin sides
+(484 um2 a lane, 303 um2 beside the table). The centre's final figure counts
+every unregioned cell of 2.0 there (5,480 um2), which overstates it, because
+hold, repair and spare cells spread over the whole core and the strip leaves
+about 40 um on each side of the front end. The global placer's target density
+is 0.75 (``PLACE_DENSITY``, 0.56 in 2.0), two points above the lanes' own
+cells over the placer's rows at synthesis (73%, against 60% and 0.56 in
+2.0). The soft keep-outs are open to legalization and repair, which brings a
+lane's final cells to 65% of its rows outside the hard halos.
 
 Routing demand
 ^^^^^^^^^^^^^^
@@ -1827,10 +1834,14 @@ buses across the die with its width (0.85). Taking two thirds of
 2.0's wire as local to a unit, 3.0 is planned at about 570,000 um (634,003 um
 in 2.0), on 28% less core area: 1.24 times the demand per unit area. On that
 scaling the densest lane comes to about 45% of its usable M3 and 42% of M4,
-the ring round an alpha memory to about 48% of M4, and the core to 32% of M4. Each stays
-under half of the usable tracks, so global routing is planned without
-overflow, and the M4 gcells over the alpha memories' pin edges stay the ones
-to watch in each congestion map.
+the ring round an alpha memory to about 48% of M4, and the core to 32% of M4.
+The centre, whose density doubles, comes to about 1.5 times 2.0's demand (M4
+at about 35% of usable, M3 at 30%). Each stays under half of the usable
+tracks, so global routing is planned without overflow. The M4 gcells over the
+alpha memories' pin edges and over the table (whose few M4 gcells were over
+their tracks in 2.0), and the front-end strip under the spine and LLR pins,
+which 2.0's measurement did not cover, are the ones to watch in each
+congestion map.
 
 Buses
 ^^^^^
@@ -1868,18 +1879,28 @@ Power grid and IR drop
 
 The grid is that of "Power grid and IR drop", with its straps counted from the
 core edge and its M9 straps placed from the die origin, so that each 16 um
-bump pad on the chip's 50 um grid covers two straps of its own rail. The die
+bump pad on the chip's 50 um grid covers two straps of its own rail. The M9
+straps are 3.2 um wide (1.6 um in 2.0), at the same 10 um pitch, 1.8 um apart. The die
 width of 280.26 um holds VDD bump columns at 0 to 250 um and VSS columns at 25
 to 275 um, and its height VDD rows at 0, 50 and 100 um and VSS rows at 25, 75
 and 125 um, 18 bumps a rail against 28 on VDD and 21 on VSS in
 2.0. The block draws about the same
 power on 27% less area, so about 37% more a unit area (2.21 against 1.61
-W/mm2), and the static drop, which with bumps at a fixed pitch scales with the
-current density, is expected at about 1.6% on VDD and 1.7% on VSS (1.14% and
-1.25% in 2.0), inside the 3% limit. Over a macro the local drop comes from the
-macro's own power under its own straps, which are unchanged: a 64x256 memory
-at 4.4 mW of estimate and a register file at 2.2 mW keep their 2.7 and 1.08 um
-strap pitches, and the grid round them carries the denser logic.
+W/mm2). With 2.0's grid the static drop, which with bumps at a fixed pitch
+scales with the current density, would come to about 1.6% on VDD and 1.7% on
+VSS (1.14% and 1.25% in 2.0). The integration notes give the block 1.5% of
+the 3% limit on each rail, and the top row of VDD bumps now stands 40 um
+below the north edge (14 um in 2.0), so the north band, with alpha memories 0
+and 3, the table and register files 0 and 3, is fed from below. A resistive
+sheet model of the grid, scaled to 2.0's measured drops, gives 1.9% on VDD
+over lane 3's alpha memory with 1.6 um straps. Along a strap, M9 (0.4 ohm a
+square) carries most of that drop: a 1.6 um strap 40 um long that feeds a 10 um
+column at 2.21 W/mm2 drops about 7 mV (1.1%) by itself. The straps are
+therefore twice as wide, which halves that part, and the block's 1.5% share
+is a goal of the sign-off configuration. Over a macro the local drop comes
+from the macro's own power under its own straps, which are unchanged: a 64x256
+memory at 4.4 mW of estimate and a register file at 2.2 mW keep their 2.7 and
+1.08 um strap pitches.
 
 Clock tree, hold and scan
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1897,11 +1918,16 @@ extraction kept its 6 ps without them. The measured estimate reads hold at
 memory inputs up to 8.5 ps better than the extraction at the 10th percentile,
 so the tree step repairs memory inputs apart, at a margin of 6 + 8.5 = 15 ps
 (``MAPD_MEMORY_HOLD_MARGIN``), and every other endpoint at 20 ps as before.
-Nine inputs in ten then reach the routed ECO with its 6 ps on the extraction,
-and the ECO mends the rest and takes back what stays unneeded. The tree step
-reports the buffers that it adds for memory inputs, and the ECO those it takes
-back. The target stays at most 312 hold buffers on memory inputs and 8,000 in
-all.
+The difference was measured on the final layout's placement, not on the tree
+step's, which repair, legalization and routing still move, so about one input
+in ten, some 190, is expected to reach the routed ECO under its 6 ps and to be
+mended there. The memories' clock lead keeps its aim of 25 ps
+(``MAPD_MACRO_HOLD_AIM``), above the new margin, so that the lead rather than
+buffers carries most inputs, and its steps stay bound first by the skew at FF.
+The tree step reports the buffers that it adds for memory inputs, the routed
+ECO those that it adds and takes back, and ``make hold-check`` those left on
+the final layout. The target stays at most 312 hold buffers on memory inputs
+and 8,000 in all.
 
 Spares
 ^^^^^^
@@ -1924,8 +1950,8 @@ Targets of release 3.0
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Sign-off runs under ``signoff/mapd_compact.toml`` (``mapd-compact``) with the
-limits of the grade, the die area goal, and goals of 88 mW at the workload and
-40 ps of port-register skew. The own checks are those of release 2.0, with
+limits of the grade, the die area goal, and goals of 88 mW at the workload,
+40 ps of port-register skew and the block's 1.5% share of static drop. The own checks are those of release 2.0, with
 the utilization at the floorplan within one point of 59.7%. ``make signoff``
 compares the pins with release 1.4's record in the new outline. A target that
 three different, well-founded floorplans miss stays in ``signoff/pending``

@@ -41,6 +41,7 @@ export MACRO_PLACEMENT_TCL  = $(MAPD_FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(MAPD_FLOW_DIR)/regions.tcl
 export TAPCELL_TCL          = $(MAPD_FLOW_DIR)/tapcell.tcl
 export PDN_TCL              = $(MAPD_FLOW_DIR)/pdn.tcl
+export MAPD_M9_STRAP_WIDTH  = 3.2
 export POST_PDN_TCL         = $(MAPD_FLOW_DIR)/check_supply.tcl
 
 # Macro keep-outs
@@ -56,6 +57,7 @@ export MAPD_SOFT_HALO       = 6.48
 # the strip and the centre within 3 points of one another.
 export MAPD_STRIP_HEIGHT    = 12.96
 export MAPD_LANE_DENSITY    = 0.58
+export MAPD_STRIP_DENSITY   = 0.50
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
@@ -63,7 +65,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # Placement
-export PLACE_DENSITY          = 0.66
+export PLACE_DENSITY          = 0.75
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(MAPD_FLOW_DIR)/scan_stitch.tcl

@@ -28,10 +28,12 @@ add_pdn_stripe -grid core -layer M8 -width 0.48 -pitch 5.4 -offset 2.423
 # The straps repeat every 10 um with VDD 5 um either side of each VDD bump
 # column, which puts VSS 5 um either side of each VSS column. Every 16 um pad
 # then covers two straps of its own net along their full width. The offset
-# counts from the core edge.
+# counts from the core edge. The straps are 3.2 um wide, because the compact
+# outline leaves the top row of VDD bumps 40 um below the north edge, and M9
+# carries most of the drop along a strap.
 set core [[ord::get_db_block] getCoreArea]
 set core_x0 [expr {double([$core xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.0 -offset [expr {5.0 - $core_x0}]
+add_pdn_stripe -grid core -layer M9 -width $::env(MAPD_M9_STRAP_WIDTH) -pitch 10.0 -offset [expr {5.0 - $core_x0}]
 
 # Core vias
 # Stacks through V6 and the M8 to M9 vias take wider cut pitches than the

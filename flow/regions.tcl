@@ -159,7 +159,7 @@ foreach inst [unit_cells {^u_(frontend|ici)\.}] {
     set front_area [expr {$front_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
-set strip_width [expr {max(108.0, $front_area / $::env(MAPD_LANE_DENSITY) / $strip_height)}]
+set strip_width [expr {max(108.0, $front_area / $::env(MAPD_STRIP_DENSITY) / $strip_height)}]
 make_region front_end [list [expr {$spine_x - $strip_width / 2}] $core_y0 \
   [expr {$spine_x + $strip_width / 2}] [expr {$core_y0 + $strip_height}]] $front_cells
 

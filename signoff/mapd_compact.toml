@@ -103,3 +103,10 @@ max = 88
 [[goal]]
 figure = "port_skew_ns"
 max = 0.040
+
+# Static drop, the block's share
+# The integration notes give the block half of the 3% limit on each rail, the
+# chip's grid and bumps the other half.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
