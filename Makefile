@@ -135,6 +135,20 @@ doc/layout.png: $(PICTURE_DEF) $(STAMPS)/picture.hash
 	  $(OPENROAD) -exit -no_init -no_splash scripts/layout_picture.tcl
 	python3 scripts/scale_picture.py $(BUILD)/picture/layout_full.png $@
 
+# Congestion map of the route guides over the routed layout
+CONGESTION_DEF   ?= $(ROUTE_DIR)/mapd_routed.def
+CONGESTION_GUIDE ?= $(FLOW_RESULTS)/route.guide
+CONGESTION_WORK  ?= $(BUILD)/congestion
+CONGESTION_TITLE ?= Routed layout
+.PHONY: congestion-map
+congestion-map:
+	mkdir -p $(CONGESTION_WORK)
+	MEASURE_CORNER=SS MEASURE_PARASITICS=placement MEASURE_PARTS=layout MEASURE_DEF=$(CONGESTION_DEF) \
+	  MEASURE_SDC=$(SDC) MEASURE_OUTPUT=$(CURDIR)/$(CONGESTION_WORK) $(OPENROAD) -exit -no_init -no_splash scripts/measure_layout.tcl \
+	  > $(CONGESTION_WORK)/session.log 2>&1 || (tail -5 $(CONGESTION_WORK)/session.log; exit 1)
+	python3 scripts/congestion_map.py --work $(CONGESTION_WORK) --guide $(CONGESTION_GUIDE) --title "$(CONGESTION_TITLE)" \
+	  --output $(CONGESTION_WORK)/congestion.png
+
 # IR drop map from sign-off's voltages
 IR_RESULTS ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/ir
 MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef

@@ -16,11 +16,13 @@ start = time.time()
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 ROUTING = ["M2", "M3", "M4", "M5", "M6", "M7"]
 UNITS = ["lane0", "lane1", "lane2", "lane3", "lms", "ici", "cornerturn", "frontend", "regs", "top"]
+RESERVE = "M2:0.10,M3:0.25,M4:0.10,M5:0.25,M6:0.0,M7:0.25"
+PROGRAM = "measure-layout"
 report = []
 
 
 def say(message):
-    print(f"measure-layout: [{time.time() - start:5.1f} s] {message}", flush=True)
+    print(f"{PROGRAM}: [{time.time() - start:5.1f} s] {message}", flush=True)
 
 
 def fail(message):
@@ -334,6 +336,27 @@ class Grid:
             self.supply[name] = supply
             info["raw"] = sum(supply)
 
+    # Supply less the reserve, as tracks per gcell
+    def usable(self, name, reserve):
+        return [max(0.0, value) * (1 - reserve[name]) for value in self.supply[name]]
+
+    # Gcells whose centre lies in a box in um and outside its hole
+    def members(self, box, hole=None):
+        dbu = 1000.0
+        found = []
+        for column in range(self.columns):
+            x = (self.edges["x"][column] + self.edges["x"][column + 1]) / 2 / dbu
+            if not box[0] <= x < box[2]:
+                continue
+            for row in range(self.rows):
+                y = (self.edges["y"][row] + self.edges["y"][row + 1]) / 2 / dbu
+                if not box[1] <= y < box[3]:
+                    continue
+                if hole and hole[0] <= x < hole[2] and hole[1] <= y < hole[3]:
+                    continue
+                found.append(column + row * self.columns)
+        return found
+
     def index(self, axis, value):
         position = bisect.bisect_right(self.edges[axis], value) - 1
         return min(max(position, 0), len(self.edges[axis]) - 2)
@@ -527,7 +550,6 @@ def congestion_tables(work, guide_path, reserve, macros, centre, regions):
                  f"Guides: {guide_nets} nets of route.guide; access boxes are one-gcell boxes, not counted as demand."])
 
     # Areas to sum over
-    dbu = 1000.0
     core = regions["(core)"][0]
     areas = []
     for name in ("lane0", "lane1", "lane2", "lane3"):
@@ -541,25 +563,11 @@ def congestion_tables(work, guide_path, reserve, macros, centre, regions):
         areas.append((f"over {short}", box, None))
     areas.append(("core", core, None))
 
-    def members(box, hole):
-        found = []
-        for column in range(grid.columns):
-            x = (grid.edges["x"][column] + grid.edges["x"][column + 1]) / 2 / dbu
-            if not box[0] <= x < box[2]:
-                continue
-            for row in range(grid.rows):
-                y = (grid.edges["y"][row] + grid.edges["y"][row + 1]) / 2 / dbu
-                if not box[1] <= y < box[3]:
-                    continue
-                if hole and hole[0] <= x < hole[2] and hole[1] <= y < hole[3]:
-                    continue
-                found.append(column + row * grid.columns)
-        return found
-
+    usable_tracks = {layer: grid.usable(layer, reserve) for layer in ROUTING}
     summary = []
     detail = []
     for name, box, hole in areas:
-        indexes = members(box, hole)
+        indexes = grid.members(box, hole)
         if not indexes:
             fail(f"no gcell in {name}")
         line = [name, len(indexes)]
@@ -568,8 +576,7 @@ def congestion_tables(work, guide_path, reserve, macros, centre, regions):
             usable = supply * (1 - reserve[layer])
             guide = sum(guides[layer][index] for index in indexes)
             route = sum(routes[layer][index] for index in indexes)
-            over = sum(1 for index in indexes
-                       if guides[layer][index] > max(0.0, grid.supply[layer][index]) * (1 - reserve[layer]) + 1e-9)
+            over = sum(1 for index in indexes if guides[layer][index] > usable_tracks[layer][index] + 1e-9)
             raw = sum(grid.layers[layer]["raw"] / (grid.columns * grid.rows) for index in indexes)
             open_layer = supply >= 0.1 * raw
             guide_use = 100 * guide / supply if supply else math.nan
@@ -996,6 +1003,17 @@ def memory_tables(work, corners):
           ["corner", "memories", "parasitics", "pins", "min", "p10", "median", "below 0", "below 6"], slack_rows)
 
 
+# Read a reserve list such as M2:0.10,M3:0.25
+def parse_reserve(text):
+    reserve = {}
+    for item in text.split(","):
+        layer, _, value = item.partition(":")
+        reserve[layer] = float(value)
+    if set(reserve) != set(ROUTING):
+        fail(f"--reserve must name {', '.join(ROUTING)}")
+    return reserve
+
+
 def main():
     parser = argparse.ArgumentParser(description="Tables of a routed layout's measurements")
     parser.add_argument("--work", required=True, help="folder of the measuring sessions' tables")
@@ -1003,18 +1021,12 @@ def main():
     parser.add_argument("--spef", required=True, help="SS extraction of the final DEF")
     parser.add_argument("--set-rc", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/setRC.tcl"),
                         help="the platform's layer figures, for comparison")
-    parser.add_argument("--reserve", default="M2:0.10,M3:0.25,M4:0.10,M5:0.25,M6:0.0,M7:0.25",
-                        help="global-route capacity reserve per layer, as the flow sets it")
+    parser.add_argument("--reserve", default=RESERVE, help="global-route capacity reserve per layer, as the flow sets it")
     parser.add_argument("--corners", default="SS,FF")
     parser.add_argument("--title", default="Layout measurements")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
-    reserve = {}
-    for item in arguments.reserve.split(","):
-        layer, _, value = item.partition(":")
-        reserve[layer] = float(value)
-    if set(reserve) != set(ROUTING):
-        fail(f"--reserve must name {', '.join(ROUTING)}")
+    reserve = parse_reserve(arguments.reserve)
 
     inputs = [arguments.title, "=" * len(arguments.title), f"Session tables: {arguments.work}",
               f"Route guides: {arguments.guide}", f"Extraction: {arguments.spef}", ""]
