@@ -84,8 +84,10 @@ proc late_arrival {inst pin} {
 
 # Free clock nets of the tree, each with its driver's output pin
 # A net counts as free where only buffers stand between it and the clock
-# port, so that a memory gate hung on it is not gated twice.
-proc free_tree_nets {} {
+# port, so that a memory gate hung on it is not gated twice. Only nets of the
+# memories' own clock count, since the pclk tree reaches some memory gates
+# in the compact floorplan.
+proc free_tree_nets {clock_port} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} {
@@ -104,6 +106,9 @@ proc free_tree_nets {} {
         break
       }
       if {[llength [$upper getBTerms]] > 0} {
+        if {[[lindex [$upper getBTerms] 0] getName] ne $clock_port} {
+          set free 0
+        }
         break
       }
       set driver NULL
@@ -145,7 +150,7 @@ set fast_share $::env(MAPD_MACRO_FAST_SHARE)
 set ahead_fast $::env(MAPD_MACRO_AHEAD_FF)
 set reach [expr {$::env(MAPD_MACRO_CLOCK_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set candidates {}
-foreach item [free_tree_nets] {
+foreach item [free_tree_nets clk_core] {
   lassign $item net driver
   foreach load [$net getITerms] {
     if {[$load isInputSignal]} {
