@@ -7,6 +7,11 @@ set db [ord::get_db]
 set eco_dir $::env(MAPD_ECO_CHANGE_DIR)
 file mkdir $eco_dir
 
+# Take the cells of the other repair stages
+# Without the flow's list, the trial on release 3.0 repaired a slew with one
+# of the platform's delay cells.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set ::clock_tree_built 1
 read_sdc $::env(MAPD_SDC)
 set_propagated_clock [all_clocks]
