@@ -1,6 +1,6 @@
 # Sign-off of a functional ECO on the base layout
 name = "mapd-change"
-include = ["signoff/mapd_fast.limits.toml", "signoff/mapd_power.toml"]
+include = ["signoff/mapd_compact.limits.toml", "signoff/mapd_power.toml"]
 design = "$build/change/src/design.json"
 
 # Build folder, which the Makefile gives as -D build=$(BUILD)
