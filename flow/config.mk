@@ -147,6 +147,14 @@ export MAPD_ECO_SETUP_WINDOW = 100
 # buffer at the pin, where it has 50 ps of setup at SS to spare.
 export MAPD_ECO_PORT_REACH       = 40
 export MAPD_ECO_PORT_SETUP_FLOOR = 50
+# The memories' lead is set again on the extracted wires: a memory moves
+# earlier until its inputs at the 2nd percentile hold 8 ps at FF without
+# their hold buffers, and later where its clock pin leads the latest register
+# at FF by more than 56 ps by early arrivals, which is 59 ps midway between
+# early and late arrivals, inside the 60 ps budget of a memory against its
+# registers and the 70 ps skew budget.
+export MAPD_ECO_MEMORY_HOLD_AIM = 8
+export MAPD_ECO_MEMORY_SKEW     = 56
 export MAPD_ECO_DIR        ?= $(WORK_HOME)/../eco
 
 # Final report and layout

@@ -471,6 +471,144 @@ proc route_and_time {} {
   return [eco_figures]
 }
 
+# Lead the memories again on the extracted wires
+# The tree step leads each memory on placement estimates before repair, and
+# in the compact floorplan that left some memories clocked after their
+# registers at FF, with their inputs on hold buffers, and one well ahead of
+# the latest register, which set the skew at FF. Each memory gate is hung on
+# the free clk_core net that brings its inputs, without the hold buffers in
+# front of them, to MAPD_ECO_MEMORY_HOLD_AIM of hold at FF at the 2nd
+# percentile, as long as its inputs and its gate's enable keep
+# MAPD_MACRO_SETUP_FLOOR at SS (a step at FF is MAPD_MACRO_FAST_SHARE of one
+# at SS). A memory whose clock pin leads the latest clk_core register at FF
+# by more than MAPD_ECO_MEMORY_SKEW, by early arrivals, moves later. The
+# repair rounds then mend the inputs that still need it, and the take-back
+# removes the buffers that no longer serve.
+source [file join $::eco_flow_dir memory_clock.tcl]
+# Delay of the hold buffers in a chain right in front of a pin
+proc hold_chain_delay {pin} {
+  set delay 0.0
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![string match hold* [$driver getName]]} {
+      break
+    }
+    set name [string map {\\ {}} [$driver getName]]
+    set delay [expr {$delay + [get_property [sta::find_pin $name/Y] arrival_min_rise] - [get_property [sta::find_pin $name/A] arrival_min_rise]}]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $delay
+}
+proc memory_lead {aim setup_floor fast_share skew_bound reach} {
+  set block [ord::get_db_block]
+  set latest -1e9
+  foreach pin [all_registers -rise_clock clk_core -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_min_rise])}]
+  }
+  set floor [expr {$latest - $skew_bound}]
+  set candidates {}
+  foreach item [free_tree_nets clk_core] {
+    lassign $item net driver
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [[$load getInst] getLocation] x y
+        set pin [sta::find_pin "[string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]"]
+        lappend candidates [list $net $x $y [get_property $pin arrival_min_rise]]
+      }
+    }
+  }
+  puts [format "eco: latest clk_core register at FF %.1f ps, memory clock pins no earlier than %.1f ps" $latest $floor]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set gate ""
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set gate [$driver getInst]
+        }
+      }
+      if {$gate eq ""} {
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pins [memory_inputs $iterm]
+      set need [lsort -real [lmap pin $pins {expr {[get_property $pin slack_min] - [hold_chain_delay $pin]}}]]
+      set setup [input_slacks [concat $pins [list [sta::find_pin "[string map {\\ {}} [$gate getName]]/ENA"]]] max slow]
+      if {![llength $need] || ![llength $setup]} {
+        continue
+      }
+      set quantile [lindex $need [expr {int([llength $need] * 0.02)}]]
+      set macro_pin [sta::find_pin "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
+      set gate_pin [sta::find_pin "[string map {\\ {}} [$gate getName]]/CLK"]
+      set arrival [get_property $macro_pin arrival_min_rise]
+      set gate_delay [expr {$arrival - [get_property $gate_pin arrival_min_rise]}]
+      set want [expr {min($arrival, $arrival - ($aim - $quantile))}]
+      set want [expr {max($want, $floor, min($arrival, $arrival - ([lindex $setup 0] - $setup_floor) * $fast_share))}]
+      if {abs($want - $arrival) < 2.0} {
+        puts [format "eco: %s stays at %.1f ps, hold at FF without its buffers %.1f ps at the 2nd percentile" $name $arrival $quantile]
+        continue
+      }
+      lassign [$gate getLocation] gate_x gate_y
+      set best ""
+      set best_offset [expr {abs($want - $arrival)}]
+      foreach candidate $candidates {
+        lassign $candidate net x y candidate_arrival
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+          continue
+        }
+        set offset [expr {abs($candidate_arrival + $gate_delay - $want)}]
+        if {$offset < $best_offset - 2.0} {
+          set best_offset $offset
+          set best [list $net $candidate_arrival]
+        }
+      }
+      if {$best eq ""} {
+        puts [format "eco: %s stays at %.1f ps, no free net brings it to %.1f ps" $name $arrival $want]
+        continue
+      }
+      lassign $best net candidate_arrival
+      set old [[$gate findITerm CLK] getNet]
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $net
+      dict set touched [$old getName] $old
+      dict set touched [$net getName] $net
+      puts [format "eco: %s from %.1f to about %.1f ps (aim %.1f), hold at FF without its buffers %.1f ps at the 2nd percentile, setup at SS %.1f ps" \
+              $name $arrival [expr {$candidate_arrival + $gate_delay}] $want $quantile [lindex $setup 0]]
+    }
+  }
+  return $touched
+}
+set reach [expr {$::env(MAPD_MACRO_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
+set ::eco_rerouted [dict create]
+set cells [cell_records]
+set pin_counts [net_pin_counts]
+remove_fillers
+global_route -start_incremental
+set touched [memory_lead $::env(MAPD_ECO_MEMORY_HOLD_AIM) $::env(MAPD_MACRO_SETUP_FLOOR) $::env(MAPD_MACRO_FAST_SHARE) \
+               $::env(MAPD_ECO_MEMORY_SKEW) $reach]
+if {[dict size $touched] > 0} {
+  set touched [clear_changed_nets $cells $pin_counts $touched]
+  puts "eco: memory lead routes [dict size $touched] nets again"
+  set figures [route_and_time]
+  puts "eco: memory lead leaves [figures_text $figures]"
+} else {
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
 # Repair in rounds until nothing is left to fix
 # Slew, capacitance and fanout are repaired on the extracted wires, mostly by
 # sizing. Setup and hold are repaired on global routes, which the cells they
