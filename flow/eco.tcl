@@ -678,10 +678,18 @@ if {[llength $take_back] + [llength $far] > 0} {
   set pin_counts [net_pin_counts]
   remove_fillers
   global_route -start_incremental
-  set touched [dict create]
+  # Look the nets up once every buffer is out, since taking out the second
+  # buffer of a chain destroys the net that taking out the first returned.
+  set names {}
   foreach name $take_back {
-    set net [remove_buffer $name]
-    dict set touched [$net getName] $net
+    lappend names [[remove_buffer $name] getName]
+  }
+  set touched [dict create]
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
   }
   foreach item $far {
     lassign $item bterm nearest slack
