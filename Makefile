@@ -2,6 +2,10 @@
 
 NUM_CORES ?= 8
 BUILD     := build
+
+# Sign-off configuration of the head's release and its run's name
+SIGNOFF_CONFIG := signoff/mapd_compact.toml
+SIGNOFF_NAME   := $(shell sed -n '1,/^\[/s/^name *= *"\(.*\)"/\1/p' $(SIGNOFF_CONFIG))
 NETLIST   ?= $(BUILD)/synth/mapd.v
 SDC       ?= constraints/mapd_func.sdc
 OPENROAD  ?= openroad
@@ -413,8 +417,6 @@ metal-picture:
 # reads their parasitics. SIGNOFF_FLAGS takes --record for a run whose
 # figures are to be kept, or --release.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIG  := signoff/mapd_compact.toml
-SIGNOFF_NAME    := $(shell sed -n '1,/^\[/s/^name *= *"\(.*\)"/\1/p' $(SIGNOFF_CONFIG))
 ABSTRACT_RECORD := flow/abstract_1_4.txt
 DIE_SIZE        := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk))
 signoff: gds signoff/mapd_power.toml
