@@ -788,3 +788,13 @@ farthest cell 22.5 um from a group (under the table), inside 25 um.
 The fixes in the table went into the plan, the flow's settings and the
 sign-off configuration before the first layout run in the new outline
 (run 41).
+
+The runs then changed three things the review had read. C1's drop came to
+0.98% on VDD and 0.95% on VSS with the wider straps (run 55). For C4, the
+tree step's margin stayed at 15 ps, and the routed ECO now sets each memory's
+lead again on the extraction, which brought the skew at FF to 59.2 ps; the
+memory inputs still carry 359 hold buffers against 312, open in
+``signoff/pending``. Run 41 also found a fault that the review had not: the
+memory lead step hung two register files' write gates on the pclk tree,
+which the compact floorplan brings beside them, and the step now takes only
+``clk_core`` nets (run record "Release 3.0").

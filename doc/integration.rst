@@ -9,6 +9,61 @@ first section below. The later sections keep the figures of whole sign-off
 run 22 (release 1.3) and the hand-off views of its layout, unless a row
 names another run, and hold for the 1.0 GHz releases.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0 in a smaller slot: the same function, clocks,
+registers, resets, port budgets and neighbor connections, in a die of
+280.26 x 140.13 um (39,273 um2) instead of 328.32 x 164.16 um, 2:1 with the
+long edge south. The pins keep their names, edges, order and pitch inside
+each group, and each group stays centred at the same share of the die width,
+so every group moves with the width. ``make signoff`` compares the hand-off
+abstract with the record of release 1.4's pins by name, direction, layer,
+edge, order and pitch, in the new outline.
+
+==============================  ====================  ====================
+Pin group (south edge, um)      2.0                   3.0
+==============================  ====================  ====================
+``left_dec_*`` (10 pins)        10.5 to 19.1          8.3 to 16.9
+``spine_*``, ``llr_*`` (66)     133.0 to 195.4        108.9 to 171.3
+``right_dec_*`` (10)            309.2 to 317.9        263.3 to 272.0
+==============================  ====================  ====================
+
+The north groups (clocks, resets, APB and scan) move in the same way: the APB
+group starts at 80.7 um and ``clk_core`` at 163.0 um. The hand-off abstract
+gives every pin's place.
+
+What you change at the top level for release 3.0:
+
+* the slot: place the slices at a pitch that is a multiple of 50 um, 300 um
+  at the least, each origin on the VDD bump grid as before;
+* the abstract: read the 3.0 LEF, whose outline and pin places are new;
+* the timing models: read the 3.0 models of both corners, ``mapd_ss.lib``
+  and ``mapd_ff.lib``, each written in a session of its own at 909 ps;
+* the clock tree: balance the slices to the new mean arrival at the port
+  registers (below).
+
+The budgets stay as in release 2.0. The supply pins are the M9 straps, now
+3.2 um wide (1.6 um in 2.0) at the same 10 um pitch with VDD and VSS 5 um
+apart, so each 16 um bump pad covers two straps of its own rail as before.
+The die holds 18 bumps of each rail (28 VDD and 21 VSS in 2.0), and the top
+VDD row stands 40 um below the north edge. The block draws about the same
+power on 27% less area, 2.19 W/mm2 against 1.61, and its drop, 0.98% on VDD and 0.95% on VSS
+with the wider straps, stays inside its 1.5% share of the 3% limit, which
+the sign-off configuration now holds as a goal.
+
+========================================================  ==========================  ==========================
+Figure (sign-off and hand-off views)                      2.0 (run 38)                3.0 (run 55)
+========================================================  ==========================  ==========================
+Outline                                                   328.32 x 164.16 um          280.26 x 140.13 um
+``clk_core`` insertion delay at SS                        245.1 to 334.0 ps           222.9 to 310.8 ps
+Port-register skew, worst                                 14.4 ps                     21.0 ps
+Timing models against flat timing                         within 2.1 ps               within 3.2 ps
+Static IR drop, VDD and VSS                               1.14%, 1.25%                0.98%, 0.95%
+Power at the workload                                     86.9 mW                     86.2 mW
+========================================================  ==========================  ==========================
+
+
 Release 2.0
 -----------
 

@@ -1776,9 +1776,9 @@ to 137.97 um, with 4.32 um channels as before. With a lane density of 58%
 between the lanes is about 91.4 um wide, and its 20 um clearance to the table
 is kept (the lanes could grow to 101.0 um before it binds).
 
-=========================  ============  ==================  ===============
-Macro                      Orientation   Origin (um)         Pins face
-=========================  ============  ==================  ===============
+==========================  ===========  ==================  ===============
+Macro                       Orientation  Origin (um)         Pins face
+==========================  ===========  ==================  ===============
 Alpha memories, lanes 0, 1  ``MY``       (2.160, 86.40),     east, the lane
                                          (2.160, 23.76)
 Alpha memories, lanes 3, 2  ``R0``       (244.512, 86.40),   west, the lane
@@ -1787,8 +1787,8 @@ Register files, lanes 0, 1  ``R0``       (83.808, 95.04),    west, the lane
                                          (83.808, 34.56)
 Register files, lanes 3, 2  ``MY``       (187.920, 95.04),   east, the lane
                                          (187.920, 34.56)
-Branch table               ``MY``        (123.120, 90.72)    east, the LMS
-=========================  ============  ==================  ===============
+Branch table                ``MY``       (123.120, 90.72)    east, the LMS
+==========================  ===========  ==================  ===============
 
 Each macro keeps its hard row halo of 2.16 by 1.08 um and the 6.48 um soft
 keep-out on its pin side. The register files stand 95.8 um apart across the
@@ -1956,3 +1956,49 @@ the utilization at the floorplan within one point of 59.7%. ``make signoff``
 compares the pins with release 1.4's record in the new outline. A target that
 three different, well-founded floorplans miss stays in ``signoff/pending``
 with its best figure and cause, and 2.0 then stays the signed-off release.
+
+Layout in the compact outline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The plan's floorplan routes in the compact outline without overflow and meets
+timing with room (whole run 55: setup +39.1 ps at SS, hold +6.2 ps at FF),
+and the sign-off command passes with every goal met. One own target is
+missed: 359 hold buffers stand on memory inputs against 312. Four things
+differ from the plan as reviewed:
+
+* The memory lead step of the tree takes its clock nets from ``clk_core``
+  alone. In the compact floorplan the pclk tree reaches the register files of
+  lanes 0 and 1, and run 41 clocked their write gates from it.
+* The routed ECO sets each memory's lead once more on the extraction
+  (``flow/eco.tcl``, "Lead the memories again"). The tree step leads the
+  memories on placement estimates before repair, and between runs that moved
+  the buffers left at one memory's inputs from 15 to 81. The step moves a
+  memory earlier until its inputs, without the hold buffers right in front of
+  them, hold 8 ps at FF at the 2nd percentile, within the setup floor, and
+  later where its clock pin leads the latest register at FF by more than
+  56 ps by early arrivals. It took the skew at FF from 75.2 to 59.2 ps.
+* The memories' hold buffers stay over the target. The skew budget at FF
+  bounds how far a memory may lead, the latest registers at FF are one gated
+  branch of lane 0's alpha hold registers at the north-west corner, and
+  leading the memories further (reach 60 and 120 um, a wider skew bound,
+  hanging late register gates earlier) gave 325 to 1,741 buffers with the
+  skew over budget or the ECO's hold under 0 (run record "Release 3.0").
+* The flow gives the same layout at 4 and at 8 threads at 909 ps (trial 42
+  and run 48, DEF MD5 5094653f).
+
+====================================  =================  =================  =================
+Figure                                Plan               2.0 (run 38)       3.0 (run 55)
+====================================  =================  =================  =================
+Die area                              39,273 um2         53,897 um2         39,273 um2
+Utilization at the floorplan          59.7%              43.2%              59.7% (60.0% with taps)
+Wire length                           about 570,000 um   634,003 um         599,130 um
+Global-route overflow                 none               none               none
+Setup at SS                           slack >= 0         +37.5 ps           +39.1 ps
+Hold at FF                            slack >= 0         +7.1 ps            +6.2 ps
+Power at the workload                 about 86.5 mW      86.9 mW            86.2 mW
+Static IR drop, VDD and VSS           under 1.5%         1.14%, 1.25%       0.98%, 0.95%
+Clock insertion at SS                 under 334 ps       334.0 ps           310.8 ps
+Clock skew at SS and FF               140, 70 ps         88.9, 62.4 ps      87.9, 59.2 ps
+Hold buffers                          at most 8,000      2,412              2,014
+Hold buffers on memory inputs         at most 312        235                359
+====================================  =================  =================  =================

@@ -6,21 +6,27 @@ change is made to a copy of the sources, and its difference from the base is
 edited into the final database of the base layout. The RTL in ``rtl/``, the
 bench in ``tb/``, ``design.json`` and the flow's scripts stay untouched, so
 ``make gds`` still builds the base layout and ``make signoff`` still
-signs it off. The base layout is that of the head, release 2.0 at 909 ps
-since that release, and the change's sign-off runs under the limits of the
-1.1 GHz grade. There are two kinds. The functional ECO adds cells where the
-change needs them. The metal-only ECO builds the change from the spare cells
-of the base layout and changes only the lower metal, so the base layers and
-upper masks are reused.
+signs it off. The base layout is that of the head, the compact layout of
+release 3.0 at 909 ps since that release, and the change's sign-off runs
+under the compact limits (``signoff/mapd_change.toml`` and
+``signoff/mapd_metal.toml`` include them). There are two kinds. The
+functional ECO adds cells where the change needs them. The metal-only ECO
+builds the change from the spare cells of the base layout and changes only
+the lower metal, so the base layers and upper masks are reused.
 
-The functional ECO's script (``flow/functional_eco.tcl``) times the
-router's own extraction, which read hold about 6 ps better than sign-off at
-909 ps (run record "Release 2.0"), while the routed layout's repair of the
-base (``flow/eco.tcl``), the hand-off views and with them ``make
-metal-paths`` time OpenROAD's, which equals sign-off's. The functional ECO
-was not run on the 2.0 layout and was not moved to that extraction: give it
-a hold margin 6 ps above the base's, or move it to
-``scripts/extract_spef.tcl`` first.
+Both kinds time OpenROAD's extraction, which equals sign-off's: the
+functional ECO's script (``flow/functional_eco.tcl``) extracts through
+``flow/extract_timing.tcl`` after each step, as the routed layout's repair
+(``flow/eco.tcl``) does, and ``make metal-paths`` reads the hand-off views'
+parasitics. Both were tried once on the compact layout with a throw-away
+change each (``eco/trial_field_rtl.patch``, a one-bit control field, and
+``eco/trial_invert_rtl.patch``, an inverted status bit), and both routed
+clean with every changed pin positive at SS and FF (run record "Release
+3.0"). Neither trial was signed off.
+
+Run the ECO targets in the build folder of the base layout. With another
+``BUILD``, the floorplan's stamp, which hashes the netlist's path with its
+content, differs, and make rebuilds the whole layout first.
 
 Functional ECO
 --------------

@@ -123,6 +123,22 @@ Run    Record                          Commit     Stage reached    WNS (ps)  TNS
                                                   own checks
 40     ``15_release_2_0.rst``          a3d50ac    GDS, release     +37.5     0         +7.1     0         0      53,897
                                                   sign-off
+41     ``16_release_3_0.rst``          83374fe    GDS, sign-off    +44.1     0         +6.5     1         0      39,273
+42     ``16_release_3_0.rst``          scratch    GDS, own checks  +34.6     0         +7.3     0         n/a    39,273
+43     ``16_release_3_0.rst``          scratch    GDS, own checks  +45.6     0         +0.6     0         n/a    39,273
+44     ``16_release_3_0.rst``          scratch    tree, stopped    n/a       n/a       n/a      n/a       n/a    39,273
+45     ``16_release_3_0.rst``          scratch    GDS, own checks  +19.1     0         +0.8     0         n/a    39,273
+46     ``16_release_3_0.rst``          scratch    ECO, stopped     +35.9     n/a       -2.1     0         n/a    39,273
+47     ``16_release_3_0.rst``          scratch    tree, stopped    n/a       n/a       n/a      n/a       n/a    39,273
+48     ``16_release_3_0.rst``          d00310d    GDS, sign-off    +39.1     0         +6.9     0         0      39,273
+49     ``16_release_3_0.rst``          scratch    GDS, own checks  +34.8     0         +6.9     0         n/a    39,273
+50     ``16_release_3_0.rst``          scratch    GDS, own checks  +45.1     0         +1.8     0         n/a    39,273
+51     ``16_release_3_0.rst``          scratch    GDS, own checks  +22.8     0         +4.9     0         n/a    39,273
+52     ``16_release_3_0.rst``          scratch    GDS, own checks  +28.1     0         +6.3     0         n/a    39,273
+53     ``16_release_3_0.rst``          scratch    GDS, own checks  +28.1     0         +6.3     0         n/a    39,273
+54     ``16_release_3_0.rst``          scratch    ECO to GDS       +34.8     0         +6.9     0         n/a    39,273
+55     ``16_release_3_0.rst``          990f063    GDS, sign-off    +39.1     0         +6.2     0         0      39,273
+56     ``16_release_3_0.rst``          scratch    ECO, stopped     +40.0     n/a       -2.7     0         n/a    39,273
 =====  ==============================  =========  ===============  ========  ========  =======  ========  =====  ==========
 
 Run 2's slack is the synthesis tool's own path report with ideal clocks and no
@@ -197,4 +213,15 @@ release 2.0 until run 38 replaced it; run 38's figures are those that
 ``runs/signoff.csv`` holds under ``mapd-fast``, and runs 39 and 40 are its
 release runs from clean clones, the second at the commit of release 2.0
 (run 37 was run 36's).
+
+Runs 41 to 56 are the layouts of release 3.0 in the compact outline. Runs 41,
+48 and 55 are whole sign-off runs in the working tree of their commits (41
+failed on function, 48 and 55 passed the sign-off command with an own check
+open), and the others trials in scratch checkouts of the head with a copy of
+the build, judged by the own clock tree and hold checks. Trials 44 and 47
+were stopped at the tree step, and the ECO of trials 46 and 56 stopped on its
+own timing check. Setup and hold are sign-off's for the whole runs and the
+flow's after the routed layout's repair for the trials. Overflow is the global
+router's. Run 55's figures are those that ``runs/signoff.csv`` holds under
+``mapd-compact``.
 
