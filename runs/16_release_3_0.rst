@@ -322,3 +322,21 @@ not run. No second floorplan was tried in the compact outline. The drop
 analysis with 2.0's power on the new floorplan, which the review asked for
 before the first run, was not run; run 41's sign-off would have measured it
 but failed on function first, and run 48 measured it.
+
+Run 57, the release run
+-----------------------
+
+Run 57 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` from an empty
+build in a clean clone of commit 0050e08, beside the lock, with an empty
+HOME, in 33.8 minutes:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mapd-compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   hold-classes: [ 71.2 s] register into memory: 359 buffers, limit 312
+   own-checks: FAIL (hold-check)
+   signoff: command exit 0, hand-off exit 0, own checks exit 2, abstract exit 0
+
+Its final DEF and GDS equal run 55's (MD5 87abc79c and f25ab405), and so do
+its figures. The one own miss is the row of ``signoff/pending``.

@@ -139,6 +139,8 @@ Run    Record                          Commit     Stage reached    WNS (ps)  TNS
 54     ``16_release_3_0.rst``          scratch    ECO to GDS       +34.8     0         +6.9     0         n/a    39,273
 55     ``16_release_3_0.rst``          990f063    GDS, sign-off    +39.1     0         +6.2     0         0      39,273
 56     ``16_release_3_0.rst``          scratch    ECO, stopped     +40.0     n/a       -2.7     0         n/a    39,273
+57     ``16_release_3_0.rst``          0050e08    GDS, release     +39.1     0         +6.2     0         0      39,273
+                                                  sign-off
 =====  ==============================  =========  ===============  ========  ========  =======  ========  =====  ==========
 
 Run 2's slack is the synthesis tool's own path report with ideal clocks and no
@@ -223,5 +225,5 @@ were stopped at the tree step, and the ECO of trials 46 and 56 stopped on its
 own timing check. Setup and hold are sign-off's for the whole runs and the
 flow's after the routed layout's repair for the trials. Overflow is the global
 router's. Run 55's figures are those that ``runs/signoff.csv`` holds under
-``mapd-compact``.
+``mapd-compact``, and run 57 is its release run from a clean clone.
 
