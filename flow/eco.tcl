@@ -476,8 +476,8 @@ proc route_and_time {} {
 # in the compact floorplan that left some memories clocked after their
 # registers at FF, with their inputs on hold buffers, and one well ahead of
 # the latest register, which set the skew at FF. Each memory gate is hung on
-# the free clk_core net that brings its inputs, without the hold buffers in
-# front of them, to MAPD_ECO_MEMORY_HOLD_AIM of hold at FF at the 2nd
+# the free clk_core net that brings its inputs, without the hold buffers on
+# their paths, to MAPD_ECO_MEMORY_HOLD_AIM of hold at FF at the 2nd
 # percentile, as long as its inputs and its gate's enable keep
 # MAPD_MACRO_SETUP_FLOOR at SS (a step at FF is MAPD_MACRO_FAST_SHARE of one
 # at SS). A memory whose clock pin leads the latest clk_core register at FF
@@ -485,23 +485,23 @@ proc route_and_time {} {
 # repair rounds then mend the inputs that still need it, and the take-back
 # removes the buffers that no longer serve.
 source [file join $::eco_flow_dir memory_clock.tcl]
-# Delay of the hold buffers in a chain right in front of a pin
-proc hold_chain_delay {pin} {
+# Delay of the hold buffers on a pin's worst hold path at FF
+# Hold repair often buffers the register's output, ahead of an inverter in
+# front of the memory input, so every hold buffer on the path counts, not
+# only a chain right at the pin. The path lists its pins from the end.
+proc path_hold_delay {pin} {
+  set ends [find_timing_paths -path_delay min -corner fast -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 0.0
+  }
   set delay 0.0
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
+  set previous ""
+  foreach point [lreverse [[[lindex $ends 0] path] pins]] {
+    if {$previous ne "" && ![$point is_top_level_port] && [get_property $point direction] eq "output" &&
+        [string match hold* [get_name [$point instance]]]} {
+      set delay [expr {$delay + [get_property $point arrival_min_rise] - [get_property $previous arrival_min_rise]}]
     }
-    if {$driver eq "" || ![string match hold* [$driver getName]]} {
-      break
-    }
-    set name [string map {\\ {}} [$driver getName]]
-    set delay [expr {$delay + [get_property [sta::find_pin $name/Y] arrival_min_rise] - [get_property [sta::find_pin $name/A] arrival_min_rise]}]
-    set net [[$driver findITerm A] getNet]
+    set previous $point
   }
   return $delay
 }
@@ -544,7 +544,7 @@ proc memory_lead {aim setup_floor fast_share skew_bound reach} {
       }
       set name "[$inst getName]/[[$iterm getMTerm] getName]"
       set pins [memory_inputs $iterm]
-      set need [lsort -real [lmap pin $pins {expr {[get_property $pin slack_min] - [hold_chain_delay $pin]}}]]
+      set need [lsort -real [lmap pin $pins {expr {[get_property $pin slack_min] - [path_hold_delay $pin]}}]]
       set setup [input_slacks [concat $pins [list [sta::find_pin "[string map {\\ {}} [$gate getName]]/ENA"]]] max slow]
       if {![llength $need] || ![llength $setup]} {
         continue
