@@ -59,6 +59,13 @@ export MAPD_STRIP_HEIGHT    = 12.96
 export MAPD_LANE_DENSITY    = 0.58
 export MAPD_STRIP_DENSITY   = 0.50
 
+# The alpha memories stand at the lanes' inner ends (inner), where the clock
+# tree has nets early enough to lead them ahead of their write registers
+# within the skew at FF, and the register files at the core edges. At the
+# core edges (edge, the plan's first floorplan) lane 0's alpha memory found
+# no such net, and 359 memory inputs kept hold buffers.
+export MAPD_ALPHA_END       = inner
+
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -74,37 +74,52 @@ foreach lane {0 1 2 3} {
 set macro_area [expr {$ram_width * $ram_height + $rf_width * $rf_height}]
 set lane_width [expr {($lane_area / $::env(MAPD_LANE_DENSITY) + $macro_area) / $band_height + $halo_x}]
 
-# Keep 20 um between the register files and the table, which leaves rows of
-# over 14 um between the row halos, since shorter rows get no tap.
+# Keep 20 um between the macros at the lanes' inner ends and the table, which
+# leaves rows of over 14 um between the row halos, since shorter rows get no
+# tap.
 set table_x [expr {floor(($centre_x - $ram_width / 2.0) / 0.432) * 0.432}]
 set lane_width [expr {min($lane_width, $table_x - 20.0 - $core_x0)}]
 puts "macros: lane cells [format %.0f $lane_area] um2, lanes [format %.1f $lane_width] um wide at\
       [expr {100 * $::env(MAPD_LANE_DENSITY)}]% density"
 
-# Alpha memories
-# Each is flush with the core edge so that no short rows are left beside it,
-# centred in its band, with its pins (left edge in R0) toward the lane logic.
+# Alpha memories and register files
+# In the edge plan each alpha memory is flush with the core edge, so that no
+# short rows are left beside it, and each register file stands at the inner
+# end of its lane. The inner plan swaps them, which puts the alpha memories,
+# with most of the memory inputs, beside the clock tree's upper nets in the
+# middle of the die, and the register files at the core edges. Every macro is
+# centred in its band with its pins toward the lane logic.
 set north_y [expr {$middle_y + $channel / 2.0 + ($band_height - $ram_height) / 2.0}]
 set south_y [expr {$strip_top + ($band_height - $ram_height) / 2.0}]
-set east_x [expr {floor(($core_x1 - $ram_width) / 0.432) * 0.432}]
-place_on_grid $alpha(0) $core_x0 $north_y MY
-place_on_grid $alpha(1) $core_x0 $south_y MY
-place_on_grid $alpha(3) $east_x $north_y R0
-place_on_grid $alpha(2) $east_x $south_y R0
+set north_rf_y [expr {$middle_y + $channel / 2.0 + ($band_height - $rf_height) / 2.0}]
+set south_rf_y [expr {$strip_top + ($band_height - $rf_height) / 2.0}]
+set inner_west_x [expr {$core_x0 + $lane_width - $halo_x}]
+set inner_east_x [expr {$core_x1 - $lane_width + $halo_x}]
+if {$::env(MAPD_ALPHA_END) eq "edge"} {
+  set east_x [expr {floor(($core_x1 - $ram_width) / 0.432) * 0.432}]
+  place_on_grid $alpha(0) $core_x0 $north_y MY
+  place_on_grid $alpha(1) $core_x0 $south_y MY
+  place_on_grid $alpha(3) $east_x $north_y R0
+  place_on_grid $alpha(2) $east_x $south_y R0
+  place_on_grid $rf(0) [expr {$inner_west_x - $rf_width}] $north_rf_y R0
+  place_on_grid $rf(1) [expr {$inner_west_x - $rf_width}] $south_rf_y R0
+  place_on_grid $rf(3) $inner_east_x $north_rf_y MY
+  place_on_grid $rf(2) $inner_east_x $south_rf_y MY
+} elseif {$::env(MAPD_ALPHA_END) eq "inner"} {
+  set east_rf_x [expr {floor(($core_x1 - $rf_width) / 0.432) * 0.432}]
+  place_on_grid $alpha(0) [expr {$inner_west_x - $ram_width}] $north_y R0
+  place_on_grid $alpha(1) [expr {$inner_west_x - $ram_width}] $south_y R0
+  place_on_grid $alpha(3) $inner_east_x $north_y MY
+  place_on_grid $alpha(2) $inner_east_x $south_y MY
+  place_on_grid $rf(0) $core_x0 $north_rf_y MY
+  place_on_grid $rf(1) $core_x0 $south_rf_y MY
+  place_on_grid $rf(3) $east_rf_x $north_rf_y R0
+  place_on_grid $rf(2) $east_rf_x $south_rf_y R0
+} else {
+  error "macros: MAPD_ALPHA_END is '$::env(MAPD_ALPHA_END)', not edge or inner"
+}
 
 # Branch table
 # It sits at the north centre with its pins toward the LMS estimator on the
 # east side.
 place_on_grid $table $table_x [expr {floor(($core_y1 - $ram_height) / 2.16) * 2.16}] MY
-
-# Register files
-# Each sits at the inner end of its lane, centred in the band, with its pins
-# toward the lane.
-set west_rf_x [expr {$core_x0 + $lane_width - $halo_x - $rf_width}]
-set east_rf_x [expr {$core_x1 - $lane_width + $halo_x}]
-set north_rf_y [expr {$middle_y + $channel / 2.0 + ($band_height - $rf_height) / 2.0}]
-set south_rf_y [expr {$strip_top + ($band_height - $rf_height) / 2.0}]
-place_on_grid $rf(0) $west_rf_x $north_rf_y R0
-place_on_grid $rf(1) $west_rf_x $south_rf_y R0
-place_on_grid $rf(3) $east_rf_x $north_rf_y MY
-place_on_grid $rf(2) $east_rf_x $south_rf_y MY

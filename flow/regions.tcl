@@ -83,14 +83,15 @@ proc port_registers {pattern} {
 }
 
 # Lanes
-# Each lane's logic stays in its band, between the core edge (around its
-# alpha memory) and its register file. Channels of twice the row halo between
-# the bands are left to buffers that join no group.
+# Each lane's logic stays in its band, between the core edge (around the
+# macro there) and the macro at its inner end. Channels of twice the row halo
+# between the bands are left to buffers that join no group.
 set channel [expr {2 * $hard_halo}]
 set strip_top [expr {$core_y0 + $::env(MAPD_STRIP_HEIGHT) + $channel}]
 set middle_y [expr {($strip_top + $core_y1) / 2.0}]
+set inner_macro [expr {$::env(MAPD_ALPHA_END) eq "inner" ? "u_alpha" : "u_smpllr"}]
 foreach lane {0 1 2 3} {
-  lassign [macro_box "u_lane\\\[$lane\\\]\\..*u_smpllr"] rf_x0 rf_y0 rf_x1 rf_y1
+  lassign [macro_box "u_lane\\\[$lane\\\]\\..*$inner_macro"] rf_x0 rf_y0 rf_x1 rf_y1
   if {$lane == 0 || $lane == 1} {
     set x0 $core_x0
     set x1 [expr {$rf_x1 + $hard_halo}]

@@ -117,10 +117,13 @@ foreach inst $macros {
   set pins [expr {$orient eq "MY" ? "east" : "west"}]
 
   # Find the planned pin edge
+  # The macro at the core edge faces inward and the one at the lane's inner
+  # end faces outward.
+  set inward [expr {$side eq "west" ? "east" : "west"}]
   if {[regexp {u_alpha} $name]} {
-    set planned [expr {$side eq "west" ? "east" : "west"}]
+    set planned [expr {[dict get $settings MAPD_ALPHA_END] eq "inner" ? $side : $inward}]
   } elseif {[regexp {u_smpllr} $name]} {
-    set planned $side
+    set planned [expr {[dict get $settings MAPD_ALPHA_END] eq "inner" ? $inward : $side}]
   } elseif {[regexp {u_table} $name]} {
     set planned east
   } else {
