@@ -172,6 +172,41 @@ proc move_hold_loads {skipped hold_margin setup_window} {
   puts "eco: $moved setup-critical loads moved ahead of hold buffers, $removed hold buffers removed, $padded added at endpoints"
 }
 
+# Pad the hold misses that only the extraction shows
+# The repair rounds time hold on global-route estimates, which read some
+# endpoints better than the extraction does (a decision input at 0.5 ps in a
+# trial layout, with no miss on the estimate). An endpoint that the
+# extraction leaves under the margin gets BUFx2 buffers at its own pin, 12 ps
+# each at FF, where its setup at SS keeps the setup window.
+proc pad_extracted_hold {hold_margin setup_window} {
+  set buffer_delay 12.0
+  set worst [dict create]
+  foreach corner {slow fast} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+                   -group_path_count 10000 -endpoint_path_count 1] {
+      set pin [$end pin]
+      set slack [expr {1e12 * [$end slack]}]
+      if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+        dict set worst $pin $slack
+      }
+    }
+  }
+  set padded 0
+  set kept 0
+  dict for {pin slack} $worst {
+    if {[$pin is_top_level_port] || [get_property $pin slack_max] < $setup_window} {
+      incr kept
+      continue
+    }
+    set count [expr {int(ceil(($hold_margin - $slack) / $buffer_delay))}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_pad -net_name hold_pad_net
+      incr padded
+    }
+  }
+  puts "eco: [dict size $worst] endpoints under the hold margin on the extraction, $padded buffers at their pins, $kept left to repair"
+}
+
 extract_for_timing [file join $eco_dir mapd_routed.spef]
 set before [eco_figures]
 set figures $before
@@ -643,6 +678,9 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   if {$fix_design} {
     repair_design_helper
+  }
+  if {$fix_hold} {
+    pad_extracted_hold $hold_margin $setup_window
   }
   if {$fix_setup || $fix_hold} {
     estimate_parasitics -global_routing
