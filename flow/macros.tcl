@@ -106,7 +106,12 @@ if {$::env(MAPD_ALPHA_END) eq "edge"} {
   place_on_grid $rf(3) $inner_east_x $north_rf_y MY
   place_on_grid $rf(2) $inner_east_x $south_rf_y MY
 } elseif {$::env(MAPD_ALPHA_END) eq "inner"} {
-  set east_rf_x [expr {floor(($core_x1 - $rf_width) / 0.432) * 0.432}]
+  # Keep the east register files 14 um of rows in from the core edge, the
+  # shortest rows that get taps. The edge lies 28 um east of the last VDD bump
+  # column, and flush with it lane 3's register file, at nine times the
+  # block's average power density, dropped 1.65% on VDD (run 62). Moved in, it
+  # stands over the straps of that column.
+  set east_rf_x [expr {floor(($core_x1 - 14.0 - $halo_x - $rf_width) / 0.432) * 0.432}]
   place_on_grid $alpha(0) [expr {$inner_west_x - $ram_width}] $north_y R0
   place_on_grid $alpha(1) [expr {$inner_west_x - $ram_width}] $south_y R0
   place_on_grid $alpha(3) $inner_east_x $north_y MY
