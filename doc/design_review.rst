@@ -789,12 +789,25 @@ The fixes in the table went into the plan, the flow's settings and the
 sign-off configuration before the first layout run in the new outline
 (run 41).
 
-The runs then changed three things the review had read. C1's drop came to
-0.98% on VDD and 0.95% on VSS with the wider straps (run 55). For C4, the
-tree step's margin stayed at 15 ps, and the routed ECO now sets each memory's
-lead again on the extraction, which brought the skew at FF to 59.2 ps; the
-memory inputs still carry 359 hold buffers against 312, open in
-``signoff/pending``. Run 41 also found a fault that the review had not: the
-memory lead step hung two register files' write gates on the pclk tree,
+The runs then changed what the review had read. C1's drop came to 0.98% on
+VDD and 0.95% on VSS with the wider straps (run 55). For C4, the tree step's
+margin stayed at 15 ps, the routed ECO sets each memory's lead again on the
+extraction, and in the plan's floorplan the memory inputs still carried 359
+hold buffers against 312. Run 41 also found a fault that the review had not:
+the memory lead step hung two register files' write gates on the pclk tree,
 which the compact floorplan brings beside them, and the step now takes only
-``clk_core`` nets (run record "Release 3.0").
+``clk_core`` nets.
+
+The release then takes a second floorplan, with the alpha memories at the
+lanes' inner ends and the register files at the core edges (specification,
+"Layout in the compact outline"). It was not reviewed as a plan before its
+runs, and the cases that it changes were judged on its sign-off runs
+instead. The samples and the LLR return now cross the lanes to the register
+files, and keep +171.7 ps and +126.7 ps at SS (run 65). C1 came back: flush
+with the east core edge, lane 3's register file dropped 1.65% on VDD (run
+62), over the 1.5% share, so the east register files stand 14 um in, over
+the last VDD column's straps, and the block drops 1.06% on VDD and 1.37% on
+VSS. For C4, the tree step added 852 hold buffers for memory inputs, the
+routed ECO's first round added 988 on global-route estimates (and 23 at
+endpoints that only the extraction showed), the take-back removed 1,152
+that only memory inputs needed, and 158 stay (run record "Release 3.0").

@@ -48,19 +48,20 @@ The budgets stay as in release 2.0. The supply pins are the M9 straps, now
 apart, so each 16 um bump pad covers two straps of its own rail as before.
 The die holds 18 bumps of each rail (28 VDD and 21 VSS in 2.0), and the top
 VDD row stands 40 um below the north edge. The block draws about the same
-power on 27% less area, 2.19 W/mm2 against 1.61, and its drop, 0.98% on VDD and 0.95% on VSS
-with the wider straps, stays inside its 1.5% share of the 3% limit, which
-the sign-off configuration now holds as a goal.
+power on 27% less area, 2.22 W/mm2 against 1.61, and its drop, 1.06% on
+VDD and 1.37% on VSS with the wider straps (the worst at the register files
+by the west and east core edges), stays inside its 1.5% share of the 3%
+limit, which the sign-off configuration now holds as a goal.
 
 ========================================================  ==========================  ==========================
-Figure (sign-off and hand-off views)                      2.0 (run 38)                3.0 (run 55)
+Figure (sign-off and hand-off views)                      2.0 (run 38)                3.0 (run 65)
 ========================================================  ==========================  ==========================
 Outline                                                   328.32 x 164.16 um          280.26 x 140.13 um
-``clk_core`` insertion delay at SS                        245.1 to 334.0 ps           222.9 to 310.8 ps
-Port-register skew, worst                                 14.4 ps                     21.0 ps
-Timing models against flat timing                         within 2.1 ps               within 3.2 ps
-Static IR drop, VDD and VSS                               1.14%, 1.25%                0.98%, 0.95%
-Power at the workload                                     86.9 mW                     86.2 mW
+``clk_core`` insertion delay at SS                        245.1 to 334.0 ps           235.0 to 333.5 ps
+Port-register skew, worst                                 14.4 ps                     17.4 ps
+Timing models against flat timing                         within 2.1 ps               within 1.9 ps
+Static IR drop, VDD and VSS                               1.14%, 1.25%                1.06%, 1.37%
+Power at the workload                                     86.9 mW                     87.3 mW
 ========================================================  ==========================  ==========================
 
 

@@ -1754,7 +1754,9 @@ Floorplan
 The floorplan keeps the data flow and the arrangement of "Floorplan", scaled
 by its settings. The scripts are those of release 2.0, and the outline, the
 strip's height and density, the lane density, the placement density and the
-M9 strap width change.
+M9 strap width change. This is the floorplan as planned and reviewed. The
+release swaps the ends of the alpha memories and register files ("Layout in
+the compact outline").
 
 .. code-block:: text
 
@@ -1960,45 +1962,113 @@ with its best figure and cause, and 2.0 then stays the signed-off release.
 Layout in the compact outline
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The plan's floorplan routes in the compact outline without overflow and meets
-timing with room (whole run 55: setup +39.1 ps at SS, hold +6.2 ps at FF),
-and the sign-off command passes with every goal met. One own target is
-missed: 359 hold buffers stand on memory inputs against 312. Four things
-differ from the plan as reviewed:
+Two floorplans were laid out in the compact outline. The plan's floorplan,
+above, routes without overflow and meets timing with room (whole run 55:
+setup +39.1 ps at SS, hold +6.2 ps at FF), but 359 hold buffers stand on its
+memory inputs against 312. Release 3.0 takes a second floorplan, which meets
+every target (whole run 65). The lanes, regions, pins and grid stay as
+planned, and the alpha memories and register files change ends
+(``MAPD_ALPHA_END = inner``; ``edge`` gives the plan's floorplan):
+
+.. code-block:: text
+
+                                 north: clocks, resets, APB, scan
+   +--------------------------------------------------------------------------+
+   | [RF 0]  lane 0  [alpha 0] | [table] LMS regs  | [alpha 3]  lane 3  [RF 3]  |
+   |                           |                    |                           |
+   | [RF 1]  lane 1  [alpha 1] | corner turn  LMS   | [alpha 2]  lane 2  [RF 2]  |
+   | left dec  .......  front end and canceller strip  .......        right dec |
+   +--------------------------------------------------------------------------+
+     left_dec_*     spine_valid spine_data   llr_valid llr_data    right_dec_*
+
+==========================  ===========  ==================  ===============
+Macro                       Orientation  Origin (um)         Pins face
+==========================  ===========  ==================  ===============
+Alpha memories, lanes 0, 1  ``R0``       (58.752, 86.40),    west, the lane
+                                         (58.752, 23.76)
+Alpha memories, lanes 3, 2  ``MY``       (187.920, 86.40),   east, the lane
+                                         (187.920, 23.76)
+Register files, lanes 0, 1  ``MY``       (2.160, 95.04),     east, the lane
+                                         (2.160, 34.56)
+Register files, lanes 3, 2  ``R0``       (253.152, 95.04),   west, the lane
+                                         (253.152, 34.56)
+Branch table                ``MY``       (123.120, 90.72)    east, the LMS
+==========================  ===========  ==================  ===============
+
+In the plan's floorplan, lane 0's alpha memory stands at the north-west
+corner, the point of the die farthest from the ``clk_core`` pin, and no free
+net of the tree within 40 um of its gate came early enough to lead it ahead
+of its write registers. Those registers, a gated branch of lane 0's alpha
+hold registers, are also the latest of the whole tree at FF (180.4 ps, while
+99% of the registers arrive by 161.6 ps). Each memory may lead the latest
+register by at most 56 ps, so that the skew at FF stays within 70 ps, and
+that branch therefore bounded the lead of every other memory as well. Lane
+2's register file and alpha memory and the table stood at that bound with
+inputs still failing hold.
+
+At the lanes' inner ends the alpha memories, which hold most of the memory
+inputs, stand beside the tree's upper nets in the middle of the die, and
+their write registers, which follow them, are no longer the latest. The
+register files take their samples from the corner turn, which at the core
+edges come over 90 to 200 um of wire, and that wire carries their hold. The
+east register files stand 14 um of rows in from the core edge, the shortest
+rows that get taps. The east edge lies 28 um east of the last VDD bump
+column, and there lane 3's register file, at nine times the block's average
+power density, dropped 1.65% on VDD (run 62) against the block's 1.5% share.
+Moved in, they stand over that column's M9 straps. The west register files
+stand over the first VDD column and drop 1.37% on VSS, the block's worst.
+
+The buses keep their margins at SS in run 65: the samples from the corner
+turn to the lanes +171.7 ps at worst, the alpha words to the LLR units
++128.9 ps, the table words +332.1 ps, the LLRs back to the corner turn
++126.7 ps (lane 3) and the decisions +100.8 ps (input) and +135.0 ps
+(output). Other things differ from the plan as reviewed:
 
 * The memory lead step of the tree takes its clock nets from ``clk_core``
-  alone. In the compact floorplan the pclk tree reaches the register files of
-  lanes 0 and 1, and run 41 clocked their write gates from it.
+  alone. In the compact floorplan the pclk tree reaches register files, and
+  run 41 clocked their write gates from it.
 * The routed ECO sets each memory's lead once more on the extraction
-  (``flow/eco.tcl``, "Lead the memories again"). The tree step leads the
-  memories on placement estimates before repair, and between runs that moved
-  the buffers left at one memory's inputs from 15 to 81. The step moves a
-  memory earlier until its inputs, without the hold buffers right in front of
-  them, hold 8 ps at FF at the 2nd percentile, within the setup floor, and
+  (``flow/eco.tcl``, "Lead the memories again"), because the tree step leads
+  the memories on placement estimates before repair. It moves a memory
+  earlier until its inputs, without the hold buffers on their worst hold
+  paths, hold 8 ps at FF at the 2nd percentile, within the setup floor, and
   later where its clock pin leads the latest register at FF by more than
-  56 ps by early arrivals. It took the skew at FF from 75.2 to 59.2 ps.
-* The memories' hold buffers stay over the target. The skew budget at FF
-  bounds how far a memory may lead, the latest registers at FF are one gated
-  branch of lane 0's alpha hold registers at the north-west corner, and
-  leading the memories further (reach 60 and 120 um, a wider skew bound,
-  hanging late register gates earlier) gave 325 to 1,741 buffers with the
-  skew over budget or the ECO's hold under 0 (run record "Release 3.0").
-* The flow gives the same layout at 4 and at 8 threads at 909 ps (trial 42
-  and run 48, DEF MD5 5094653f).
+  56 ps. A first version counted only a chain of hold buffers right at the
+  pin, while repair mostly buffers the write register's output ahead of an
+  inverter in front of the memory. It read lane 2's alpha memory inputs as
+  15.7 ps clear of hold at the 2nd percentile, while 113 of them failed
+  without their buffers (trial 58).
+* The routed ECO's repair rounds first pad each endpoint that the extraction
+  leaves under the 6 ps hold margin, since the rounds repair hold on
+  global-route estimates, which read some endpoints better (trial 63).
+* Global routing of run 65 ended with one track over capacity on one M2
+  gcell edge under lane 0's alpha memory, and the detailed router routed it
+  without a violation. Keeping the global placer out of the rows between the
+  alpha memories and their bands' edges moved the overflow to four M4 edges
+  in the centre (trial 66), so that was not taken.
+* The flow gives the same layout at 4 and at 8 threads at 909 ps (trial 64
+  and run 65, DEF MD5 8f0d4c65).
 
-====================================  =================  =================  =================
-Figure                                Plan               2.0 (run 38)       3.0 (run 55)
-====================================  =================  =================  =================
-Die area                              39,273 um2         53,897 um2         39,273 um2
-Utilization at the floorplan          59.7%              43.2%              59.7% (60.0% with taps)
-Wire length                           about 570,000 um   634,003 um         599,130 um
-Global-route overflow                 none               none               none
-Setup at SS                           slack >= 0         +37.5 ps           +39.1 ps
-Hold at FF                            slack >= 0         +7.1 ps            +6.2 ps
-Power at the workload                 about 86.5 mW      86.9 mW            86.2 mW
-Static IR drop, VDD and VSS           under 1.5%         1.14%, 1.25%       0.98%, 0.95%
-Clock insertion at SS                 under 334 ps       334.0 ps           310.8 ps
-Clock skew at SS and FF               140, 70 ps         88.9, 62.4 ps      87.9, 59.2 ps
-Hold buffers                          at most 8,000      2,412              2,014
-Hold buffers on memory inputs         at most 312        235                359
-====================================  =================  =================  =================
+====================================  =================  =================  =================  =================
+Figure                                Plan               2.0 (run 38)       First floorplan    3.0 (run 65)
+                                                                            (run 55)
+====================================  =================  =================  =================  =================
+Die area                              39,273 um2         53,897 um2         39,273 um2         39,273 um2
+Utilization at the floorplan          59.7%              43.2%              59.7% (60.0%       59.7% (60.1%
+                                                                            with taps)         with taps)
+Wire length                           about 570,000 um   634,003 um         599,130 um         628,414 um
+Global-route overflow                 none               none               none               one track on one
+                                                                                               M2 gcell edge
+Setup at SS                           slack >= 0         +37.5 ps           +39.1 ps           +41.9 ps
+Hold at FF                            slack >= 0         +7.1 ps            +6.2 ps            +8.5 ps
+Power at the workload                 about 86.5 mW      86.9 mW            86.2 mW            87.3 mW
+Static IR drop, VDD and VSS           under 1.5%         1.14%, 1.25%       0.98%, 0.95%       1.06%, 1.37%
+Clock insertion at SS                 under 334 ps       334.0 ps           310.8 ps           333.5 ps
+Clock skew at SS and FF               140, 70 ps         88.9, 62.4 ps      87.9, 59.2 ps      98.5, 64.0 ps
+Hold buffers                          at most 8,000      2,412              2,014              2,184
+Hold buffers on memory inputs         at most 312        235                359                158
+====================================  =================  =================  =================  =================
+
+The second floorplan takes 5% more wire than the first, since the samples
+and LLRs now cross the lanes to the register files, and 1.1 mW more power,
+which leaves 0.7 mW under the 88 mW goal.

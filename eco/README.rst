@@ -18,8 +18,9 @@ Both kinds time OpenROAD's extraction, which equals sign-off's: the
 functional ECO's script (``flow/functional_eco.tcl``) extracts through
 ``flow/extract_timing.tcl`` after each step, as the routed layout's repair
 (``flow/eco.tcl``) does, and ``make metal-paths`` reads the hand-off views'
-parasitics. Both were tried once on the compact layout with a throw-away
-change each (``eco/trial_field_rtl.patch``, a one-bit control field, and
+parasitics. Both were tried once in the compact outline, on the layout of
+the plan's floorplan (run 48), with a throw-away change each
+(``eco/trial_field_rtl.patch``, a one-bit control field, and
 ``eco/trial_invert_rtl.patch``, an inverted status bit), and both routed
 clean with every changed pin positive at SS and FF (run record "Release
 3.0"). Neither trial was signed off.

@@ -256,72 +256,14 @@ GDS MD5 87abc79c and f25ab405):
    lef-compare: PASS (outline as given; every pin's name, direction, use and layers, each edge's order and the pitch inside each group are equal)
    signoff: command exit 0, hand-off exit 0, own checks exit 2, abstract exit 0
 
-Its figures are those that ``runs/signoff.csv`` holds under ``mapd-compact``.
-The layout picture is the README's, and its congestion map below shows the
-same band under the table as run 41 (0.66% of gcells over on some layer).
+Its figures stood in ``runs/signoff.csv`` under ``mapd-compact`` and its
+layout picture in the README until run 65. Its congestion map below shows
+the same band under the table as run 41 (0.66% of gcells over on some
+layer).
 
 .. image:: 16_run55_congestion.png
    :width: 600
    :alt: Run 55 congestion map: the M4 band under the table and the memories' pin edges, as in run 41
-
-Release 2.0 and 3.0
--------------------
-
-=============================================  ========================  ========================
-Figure                                         2.0 (run 38)              3.0 (run 55)
-=============================================  ========================  ========================
-Die, core                                      53,897, 51,788 um2        39,273, 37,475 um2
-Utilization at the floorplan (netlist, taps)   43.2%, 43.5%              59.7%, 60.0%
-Lane regions, own cells over region less       49.4% to 50.8%            56% at synthesis, 59%
-macros                                                                   planned (not measured)
-Wire length                                    634,003 um                599,130 um
-  M2, M3, M4                                   92,846, 159,435,          82,475, 150,632,
-                                               152,838 um                156,274 um
-  M5, M6, M7                                   103,511, 88,851,          100,899, 86,380,
-                                               36,523 um                 22,475 um
-Global-route overflow                          none                      none (run 41: one
-                                                                         gcell at capacity)
-Route guides over usable tracks, any layer     0.23% of gcells           0.66% of gcells
-Setup at SS, worst                             +37.5 ps                  +39.1 ps
-Setup at SS, shift                             +681.8 ps                 +671.5 ps
-Hold at FF, at SS                              +7.1 ps, +22.3 ps         +6.2 ps, +30.6 ps
-Standard cells placed (with 840 spares)        83,638                    82,752
-Cells by threshold voltage, RVT/LVT/SLVT       86.2%, 12.5%, 1.3%        86.8%, 11.8%, 1.35%
-Clock gates, clock tree buffers                967 SLVT, 1,529 LVT       967 (954 SLVT), 1,446 LVT
-Hold buffers                                   2,412                     2,014
-  Scan hops                                    855                       805
-  Register pairs, two gates / gated and free   642, 417                  478, 202
-  Memory inputs (taken back)                   235 (614)                 359 (579)
-Clock insertion at SS, skew at SS and FF       334.0 ps, 88.9, 62.4 ps   310.8 ps, 87.9, 59.2 ps
-Port-register skew                             14.4 ps                   21.0 ps
-Power at the workload                          86.9 mW                   86.2 mW
-  Macros with the estimates                    47.2 mW                   47.2 mW
-  Flip-flops                                   19.0 mW                   19.1 mW
-  Clock tree buffers                           9.0 mW                    8.2 mW
-  Register clock gates                         1.7 mW                    1.7 mW
-  Hold buffers                                 0.3 mW                    0.2 mW
-  Inverters                                    2.4 mW                    2.3 mW
-  Other logic and buffers                      7.1 mW                    7.2 mW
-  Spare cells                                  0.2 mW                    0.2 mW
-  Leakage, all parts                           1.22 mW                   1.22 mW
-Static IR drop, VDD and VSS                    1.14%, 1.25%              0.98%, 0.95%
-=============================================  ========================  ========================
-
-The wire fell by 5.5%, less than the planned 10%, and M4 carries more of it
-than in 2.0. The tree is 23 ps shorter and 83 buffers smaller, which takes
-0.8 mW, and the drop is lower than 2.0's on a denser block because the M9
-straps are twice as wide. The front-end strip and the centre, which the plan
-watched, route without overflow.
-
-Not run
--------
-
-Neither ECO trial was signed off, so the port-register skew after the
-functional change and the whole-block checks of both changed layouts were
-not run. No second floorplan was tried in the compact outline. The drop
-analysis with 2.0's power on the new floorplan, which the review asked for
-before the first run, was not run; run 41's sign-off would have measured it
-but failed on function first, and run 48 measured it.
 
 Run 57, the release run
 -----------------------
@@ -340,3 +282,213 @@ HOME, in 33.8 minutes:
 
 Its final DEF and GDS equal run 55's (MD5 87abc79c and f25ab405), and so do
 its figures. The one own miss is the row of ``signoff/pending``.
+
+Runs 58 to 66, the second floorplan
+-----------------------------------
+
+The hold buffers left on memory inputs in run 55 were read against the
+arrivals of its final layout at FF. Only 21 register clock pins arrive after
+170 ps, all in one gated branch of lane 0's alpha hold registers at the
+north-west corner (up to 180.4 ps, while 99% of the registers arrive by
+161.6 ps), and those registers write lane 0's alpha memory. The ECO's lead
+step found no free net within 40 um of that memory's gate early enough
+(``stays at 142.1 ps, no free net brings it to 135.3 ps``), and held every
+other memory within 56 ps of the latest register, so lane 2's register file
+and alpha memory and the table stood at 124.9 to 125.1 ps with inputs still
+failing. The plan's floorplan puts the alpha memories, with most of the
+memory inputs, at the die's corners, the far ends of the tree, and that set
+the figure. The second floorplan swaps the alpha memories and register files
+(``MAPD_ALPHA_END = inner``), so that the alpha memories stand beside the
+tree's upper nets, and the register files take their samples over the wire
+from the corner turn.
+
+=====  ==========================================  ========  ==========  ========  ========
+Run    Change                                      Memory    Skew at FF  Setup     Hold at
+                                                   buffers   (ps)        SS (ps)   FF (ps)
+=====  ==========================================  ========  ==========  ========  ========
+58     second floorplan                            336       59.5        +22.4     +6.9
+59     as 58, lead judged on every hold buffer     399       not kept    +22.5     +6.0
+       of the path, pins read in the wrong order
+60     as 58, lead judged on every hold buffer     178       62.4        +21.6     +9.2
+       of the path
+61     as 60 in the plan's floorplan               492       68.1        +34.3     +4.8
+62     whole run of 60 (commit 02cdfd4)            178       62.4        +22.4     +9.3
+63     as 62, east register files 14 um in         158       not kept    +37.3     +0.2
+64     as 63, ECO pads extracted hold misses       158       64.0        +37.2     +8.6
+65     whole run of 64 (commit a0b0a5b)            158       64.0        +41.9     +8.5
+66     as 65, keep-outs beside the alpha memories  222       71.3        +34.2     +9.2
+=====  ==========================================  ========  ==========  ========  ========
+
+Setup and hold are sign-off's for the whole runs and the flow's after the
+routed layout's repair for the trials. The clock-tree logs of trials 59 and
+63 were overwritten by the next trial in the same scratch build. Trial 58 left 148 buffers at lane 2's
+alpha memory, although the ECO's lead step had read those inputs as clear:
+
+.. code-block:: text
+
+   eco: u_lane\[2\].lane.u_alpha.u_macro/clk stays at 145.3 ps, hold at FF without its buffers 15.7 ps at the 2nd percentile
+      40.33  191.16 ^ u_lane[2].lane.alpha_even[31]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+      14.80  205.97 ^ hold7880/Y (BUFx2_ASAP7_75t_R)
+      19.57  225.53 v u_lane[2].lane.u_alpha._0733_/Y (INVx1_ASAP7_75t_R)
+       3.43  228.97 v u_lane[2].lane.u_alpha.u_macro/wd_in[31] (fakeram7_64x256)
+
+The step took off only a chain of hold buffers right at the pin, but repair
+puts them at the register's output, ahead of the inverter in front of the
+memory. Trial 59 counted every hold buffer on each input's worst hold path,
+but read the path's pins from the start, while they are listed from the end,
+and so counted none. Trial 60 read them the right way round: the alpha
+memories of lanes 1 and 2 moved 11 and 18 ps earlier, and 178 buffers stayed
+(commit 40682e5). The same count in the plan's floorplan (trial 61) gave 492,
+since there the memories already stood at the skew floor, which is why run 52
+with a similar count had given more buffers too. The floorplan, not the count
+alone, decided the figure.
+
+Whole run 62 (commit 02cdfd4, 8 threads, ``--record``) built trial 60's
+layout again (DEF MD5 bbeffa28) and passed every own check, the views and the
+pins, but the sign-off command failed on one goal:
+
+.. code-block:: text
+
+   FAIL  goals        5 of 6 items passed, 0 s
+   ir_drop_pct 1.6547 (at most 1.5)
+   drop/VDD 1.6547 % (at most 3), 11.6 mV at u_lane[3].lane.u_smpllr.u_macro (273.748, 108.96)
+   drop/VSS 1.366 % (at most 3), 9.56 mV at u_lane[0].lane.u_smpllr.u_macro (6.34, 108.96)
+
+The register files draw nine times the block's average power density. The
+east one stood flush with the core edge, 28 um east of the last VDD bump
+column, whose M9 straps lie at 245 and 255 um, and it took its VDD over the
+M8 straps from there. Its figures were not recorded (``runs/signoff.csv``
+was restored). Trial 63 put the east register files 14 um of rows in from
+the core edge, over the straps at 255 um, and ``signoff run --only ir`` gave
+1.06% on VDD and 1.37% on VSS. The new layout's routed ECO ended its three
+rounds with hold at 0.5 ps at FF, at a decision input (``right_dec_in_valid``
+to its register), which the global-route estimate read as met, and the
+take-back left 0.2 ps. Trial 64 pads such endpoints on the extraction before
+each round (22 endpoints, 23 ``BUFx2``, commit 18a2821), and hold came to
++8.6 ps.
+
+Run 65's global routing ended with one track over capacity on one M2 gcell
+edge, under lane 0's alpha memory (the tightest area at 117% in
+(59.3, 22.8) to (61.6, 25.1) um), and detailed routing left no violation.
+Trial 66 kept the global placer out of the rows between each alpha memory
+and its band's edges, and the overflow moved to four M4 gcell edges in the
+centre, with 222 memory buffers and 71.3 ps of skew at FF, so it was not
+taken.
+
+Run 65, the recorded layout
+---------------------------
+
+Whole run 65 (commit a0b0a5b, empty flow stages from the floorplan on, 8
+threads, ``--record``, 30.5 minutes) built trial 64's layout again (DEF and
+GDS MD5 8f0d4c65 and 30fe0979, as trial 64 at 4 threads):
+
+.. code-block:: text
+
+   cts: 852 hold buffers added for 1888 memory inputs at a margin of 15 ps, 2308 hold buffers in all
+   eco: 22 endpoints under the hold margin on the extraction, 23 buffers at their pins, 0 left to repair
+   eco: 1152 hold buffers in front of memory inputs can go, 157 stay
+   eco: after setup_slow 37.2, hold_slow 33.0, setup_fast 212.6, hold_fast 8.6, slew 0, capacitance 0, fanout 0
+   SIGNOFF PASS mapd-compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   ir_drop_pct 1.3749 (at most 1.5)
+   power_mw 87.26 (at most 88)
+   hold-classes: [ 70.3 s] register into memory: 158 buffers, limit 312
+   own-checks: PASS
+   lef-compare: PASS (outline as given; every pin's name, direction, use and layers, each edge's order and the pitch inside each group are equal)
+   signoff: command exit 0, hand-off exit 0, own checks exit 0, abstract exit 0
+
+Its figures are those that ``runs/signoff.csv`` holds under
+``mapd-compact``, and its layout picture is the README's. The congestion map
+shows the fullest M4 along the channel between the north and south lane
+bands, which the samples, the LLRs and the table words to the lanes cross,
+and at the bottom corners of the south alpha memories' pin edges (1.11% of
+M4's gcells and 1.32% of all over their usable tracks, against 0.66% in run
+55). The router counts no overflow there but the one M2 track above.
+
+.. image:: 16_run65_congestion.png
+   :width: 600
+   :alt: Run 65 congestion map: the M4 band along the channel between the lane bands and the corners of the south alpha memories
+
+Setup at SS by class in run 65 (``scripts/path_classes.py``; run 55's timing
+tables were not kept):
+
+==============================  ==========  ==============================  ==========
+Class                           Slack (ps)  Class                           Slack (ps)
+==============================  ==========  ==============================  ==========
+Forward ACS recursion           +41.9       SRAM inputs                     +92.3
+Backward ACS recursion          +85.5       Canceller and slicer            +117.4
+Forward branch metric           +82.8       Corner turn to ``llr_data``     +160.1
+Backward branch metric          +56.8       Table word to the lanes         +332.1
+Forward metric to ACS           +84.9       ``spine_*`` inputs              +97.7
+Backward metric to ACS          +109.2      ``*_dec_in*`` inputs            +93.4
+==============================  ==========  ==============================  ==========
+
+Release 2.0 and 3.0
+-------------------
+
+=============================================  ==================  ==================  ==================
+Figure                                         2.0 (run 38)        3.0, first          3.0 (run 65)
+                                                                   floorplan (run 55)
+=============================================  ==================  ==================  ==================
+Die, core                                      53,897, 51,788 um2  39,273, 37,475 um2  39,273, 37,475 um2
+Utilization at the floorplan (netlist, taps)   43.2%, 43.5%        59.7%, 60.0%        59.7%, 60.1%
+Lane regions, own cells over region less       49.4% to 50.8%      56% at synthesis,   57.4% to 59.1%
+macros                                                             59% planned (not
+                                                                   measured)
+Wire length                                    634,003 um          599,130 um          628,414 um
+  M2, M3, M4                                   92,846, 159,435,    82,475, 150,632,    87,903, 153,534,
+                                               152,838 um          156,274 um          171,862 um
+  M5, M6, M7                                   103,511, 88,851,    100,899, 86,380,    92,973, 96,173,
+                                               36,523 um           22,475 um           25,968 um
+Global-route overflow                          none                none (run 41: one   one track on one M2
+                                                                   gcell at capacity)  gcell edge
+Route guides over usable tracks, any layer     0.23% of gcells     0.66% of gcells     1.32% of gcells
+Setup at SS, worst                             +37.5 ps            +39.1 ps            +41.9 ps
+Setup at SS, shift                             +681.8 ps           +671.5 ps           +684.5 ps
+Hold at FF, at SS                              +7.1 ps, +22.3 ps   +6.2 ps, +30.6 ps   +8.5 ps, +33.1 ps
+Standard cells placed (with 840 spares)        83,638              82,752              83,376
+Cells by threshold voltage, RVT/LVT/SLVT       86.2%, 12.5%, 1.3%  86.8%, 11.8%,       86.0%, 12.6%,
+                                                                   1.35%               1.33%
+Clock gates, clock tree buffers                967 SLVT, 1,529     967 (954 SLVT),     967 (954 SLVT),
+                                               LVT                 1,446 LVT           1,659 LVT
+Hold buffers                                   2,412               2,014               2,184
+  Scan hops                                    855                 805                 960
+  Register pairs, two gates / gated and free   642, 417            478, 202            522, 292
+  Memory inputs (taken back)                   235 (614)           359 (579)           158 (1,152)
+Clock insertion at SS, skew at SS and FF       334.0 ps, 88.9,     310.8 ps, 87.9,     333.5 ps, 98.5,
+                                               62.4 ps             59.2 ps             64.0 ps
+Port-register skew                             14.4 ps             21.0 ps             17.4 ps
+Power at the workload                          86.9 mW             86.2 mW             87.3 mW
+  Macros with the estimates                    47.2 mW             47.2 mW             47.2 mW
+  Flip-flops                                   19.0 mW             19.1 mW             19.2 mW
+  Clock tree buffers                           9.0 mW              8.2 mW              9.1 mW
+  Register clock gates                         1.7 mW              1.7 mW              1.6 mW
+  Hold buffers                                 0.3 mW              0.2 mW              0.2 mW
+  Inverters                                    2.4 mW              2.3 mW              2.4 mW
+  Other logic and buffers                      7.1 mW              7.2 mW              7.4 mW
+  Spare cells                                  0.2 mW              0.2 mW              0.2 mW
+  Leakage, all parts                           1.22 mW             1.22 mW             1.22 mW
+Static IR drop, VDD and VSS                    1.14%, 1.25%        0.98%, 0.95%        1.06%, 1.37%
+=============================================  ==================  ==================  ==================
+
+In the first floorplan the wire fell by 5.5% against 2.0, less than the
+planned 10%, the tree was 23 ps shorter, and the drop was lower than 2.0's
+on a denser block because the M9 straps are twice as wide. The second
+floorplan gives back most of that: the samples, the LLRs and their repeaters
+cross the lanes to the register files at the core edges, which adds 5% of
+wire (mostly on M4 and M6), a longer tree (333.5 ps) with 213 more buffers,
+and 1.1 mW. The register files at the edges stand farther from the bumps of
+one rail, which raises the drop on VSS to 1.37% at the west ones. It is the
+one that carries the memory inputs with 158 hold buffers.
+
+Not run
+-------
+
+Neither ECO trial was signed off, so the port-register skew after the
+functional change and the whole-block checks of both changed layouts were
+not run, and both trials ran on the first floorplan's layout, not on run
+65's. The second floorplan was not reviewed as a plan before its runs, and
+no third floorplan was tried, since the second met the target. The drop
+analysis with 2.0's power on the new floorplan, which the review asked for
+before the first run, was not run; run 41's sign-off would have measured it
+but failed on function first, and run 48 measured it. The trials' drops came
+from ``signoff run --only ir`` on their layouts (trials 58 to 61 had none).
