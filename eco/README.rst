@@ -18,12 +18,12 @@ Both kinds time OpenROAD's extraction, which equals sign-off's: the
 functional ECO's script (``flow/functional_eco.tcl``) extracts through
 ``flow/extract_timing.tcl`` after each step, as the routed layout's repair
 (``flow/eco.tcl``) does, and ``make metal-paths`` reads the hand-off views'
-parasitics. Both were tried once in the compact outline, on the layout of
-the plan's floorplan (run 48), with a throw-away change each
-(``eco/trial_field_rtl.patch``, a one-bit control field, and
-``eco/trial_invert_rtl.patch``, an inverted status bit), and both routed
+parasitics. Both were tried in the compact outline, on the layouts of the
+plan's floorplan (run 48) and of release 3.0 (run 65), with a throw-away
+change each (``eco/trial_field_rtl.patch``, a one-bit control field, and
+``eco/trial_invert_rtl.patch``, an inverted status bit), and each routed
 clean with every changed pin positive at SS and FF (run record "Release
-3.0"). Neither trial was signed off.
+3.0"). No trial was signed off.
 
 Run the ECO targets in the build folder of the base layout. With another
 ``BUILD``, the floorplan's stamp, which hashes the netlist's path with its

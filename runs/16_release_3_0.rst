@@ -422,6 +422,69 @@ Forward metric to ACS           +84.9       ``spine_*`` inputs              +97.
 Backward metric to ACS          +109.2      ``*_dec_in*`` inputs            +93.4
 ==============================  ==========  ==============================  ==========
 
+ECO trials on the recorded layout
+---------------------------------
+
+Both ECO modes ran once more on run 65's layout, with the same throw-away
+changes, in a scratch checkout of commit 5b8e23e with a copy of run 65's
+build (so the stamps matched and the base layout was not rebuilt). Nothing
+from them is released, and neither was signed off.
+
+================================  ================================  ================================
+Figure                            Functional ECO, one-bit field     Metal-only ECO, inverted status
+                                  (``trial_field_rtl.patch``)       bit (``trial_invert_rtl.patch``)
+================================  ================================  ================================
+Command and wall time             ``make change``, 2 min 25 s       ``make metal``, 1 min 30 s
+                                  with the copy's synthesis
+Cells                             89 added (87 of logic, the        none added, removed, moved or
+                                  register, one slew buffer), 17    resized
+                                  removed, none moved or resized
+Spare cells taken                 none (the mode adds cells)        3 ``INVx2``, 2 ``NAND2x1``, 119
+                                                                    um of patch wire, 49 um on the
+                                                                    longest path
+Nets                              173 routed for the patch, 140     10 (5 new, 3 cut, 2 tie nets),
+                                  in its repair                     90,463 held as special wires
+Routing                           DRC reports of both passes        router clean, DRC report empty
+                                  empty
+Changed pins at SS (setup, hold)  ``apb_prdata[1]``: +1,420.2,      ``apb_prdata[0]``: +1,499.3,
+                                  +152.1 ps (base +1,473.7,         +184.4 ps (base +1,555.8,
+                                  +162.3); new register's D:        +176.8)
+                                  +1,566.7, +133.2 ps
+Changed pins at FF (setup, hold)  ``apb_prdata[1]``: +1,967.0,      ``apb_prdata[0]``: +1,994.3,
+                                  +64.4 ps (base +1,987.4,          +81.5 ps (base +2,026.8,
+                                  +72.4); new register's D:         +78.3)
+                                  +2,041.3, +56.7 ps
+Whole layout after the ECO        setup +37.2 ps, hold +7.0 ps at   unchanged outside the 10 nets
+                                  FF (OpenROAD's extraction)
+================================  ================================  ================================
+
+The changed pins were timed with ``scripts/changed_paths.tcl`` on the
+extraction of each final DEF (``make metal-paths`` for the metal-only ECO,
+the same script by hand for the functional one). The new register hangs on a
+pclk leaf beside ``u_regs.config_request``, and the latest clock pin stayed at
+360.7 ps. The metal-only ECO found 14 spare groups out of reach, because
+their tie nets lie on kept layers (8 in the first floorplan).
+
+Run 67, the release run
+-----------------------
+
+Run 67 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` from an empty
+build in a clean clone of commit 5b8e23e, beside the lock, with an empty
+HOME, in 33.1 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mapd-compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   hold-classes: [ 69.3 s] register into memory: 158 buffers, limit 312
+   own-checks: PASS
+   signoff: command exit 0, hand-off exit 0, own checks exit 0, abstract exit 0
+
+Its final DEF and GDS equal run 65's (MD5 8f0d4c65 and 30fe0979), and so do
+its figures.
+
 Release 2.0 and 3.0
 -------------------
 
@@ -483,12 +546,12 @@ one that carries the memory inputs with 158 hold buffers.
 Not run
 -------
 
-Neither ECO trial was signed off, so the port-register skew after the
-functional change and the whole-block checks of both changed layouts were
-not run, and both trials ran on the first floorplan's layout, not on run
-65's. The second floorplan was not reviewed as a plan before its runs, and
+No ECO trial was signed off, so the port-register skew after the
+functional change and the whole-block checks of the changed layouts were
+not run. The second floorplan was not reviewed as a plan before its runs, and
 no third floorplan was tried, since the second met the target. The drop
 analysis with 2.0's power on the new floorplan, which the review asked for
 before the first run, was not run; run 41's sign-off would have measured it
 but failed on function first, and run 48 measured it. The trials' drops came
-from ``signoff run --only ir`` on their layouts (trials 58 to 61 had none).
+from ``signoff run --only ir`` on their layouts: trial 63's was run, and
+trials 58 to 61 and 64 had none.

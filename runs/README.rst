@@ -146,11 +146,13 @@ Run    Record                          Commit     Stage reached    WNS (ps)  TNS
 60     ``16_release_3_0.rst``          scratch    GDS, own checks  +21.6     0         +9.2     0         n/a    39,273
 61     ``16_release_3_0.rst``          scratch    ECO to GDS       +34.3     0         +4.8     0         n/a    39,273
 62     ``16_release_3_0.rst``          02cdfd4    GDS, sign-off    +22.4     0         +9.3     0         0      39,273
-                                                  failed (IR goal)
+                                                  failed, IR goal
 63     ``16_release_3_0.rst``          scratch    GDS, own checks  +37.3     0         +0.2     1         n/a    39,273
 64     ``16_release_3_0.rst``          scratch    ECO to GDS       +37.2     0         +8.6     1         n/a    39,273
 65     ``16_release_3_0.rst``          a0b0a5b    GDS, sign-off    +41.9     0         +8.5     1         0      39,273
 66     ``16_release_3_0.rst``          scratch    GDS, own checks  +34.2     0         +9.2     4         n/a    39,273
+67     ``16_release_3_0.rst``          5b8e23e    GDS, release     +41.9     0         +8.5     1         0      39,273
+                                                  sign-off
 =====  ==============================  =========  ===============  ========  ========  =======  ========  =====  ==========
 
 Run 2's slack is the synthesis tool's own path report with ideal clocks and no
@@ -226,8 +228,8 @@ release 2.0 until run 38 replaced it; run 38's figures are those that
 release runs from clean clones, the second at the commit of release 2.0
 (run 37 was run 36's).
 
-Runs 41 to 66 are the layouts of release 3.0 in the compact outline, runs 41
-to 57 in the plan's floorplan and 58 to 66 in the second one. Runs 41, 48,
+Runs 41 to 67 are the layouts of release 3.0 in the compact outline, runs 41
+to 57 in the plan's floorplan and 58 to 67 in the second one. Runs 41, 48,
 55, 62 and 65 are whole sign-off runs in the working tree of their commits
 (41 failed on function, 48 and 55 passed the sign-off command with an own
 check open, 62 failed on the drop goal, and 65 passed with every check), and
@@ -236,6 +238,6 @@ judged by the own clock tree and hold checks. Trials 44 and 47 were stopped
 at the tree step, and the ECO of trials 46 and 56 stopped on its own timing
 check. Setup and hold are sign-off's for the whole runs and the flow's after
 the routed layout's repair for the trials. Overflow is the global router's,
-in tracks over capacity. Run 57 is run 55's release run from a clean clone,
-and run 65's figures are those that ``runs/signoff.csv`` holds under
-``mapd-compact``.
+in tracks over capacity. Runs 57 and 67 are the release runs of runs 55 and
+65 from clean clones, and run 65's figures are those that
+``runs/signoff.csv`` holds under ``mapd-compact``.
