@@ -189,12 +189,16 @@ module mapd_cornerturn #(
   wire [1:0] open_q = outstanding_q - {1'b0, returned_q};
   wire [2:0] space_i = {1'b0, outstanding_i} + count_i - {2'd0, pop};
   wire [2:0] space_q = {1'b0, outstanding_q} + count_q - {2'd0, pop};
-  wire issue_i = llr_avail[read_lane_i] & (issued_i != 5'd28) & (open_i != 2'd2) & (space_i < 3'd4) & (guard == 2'd0);
-  wire issue_q = llr_avail[read_lane_q] & (issued_q != 5'd28) & (open_q != 2'd2) & (space_q < 3'd4) & (guard == 2'd0);
+  wire issue_i = llr_avail[read_lane_i] & (issued_i != 5'd28) & (open_i != 2'd3) & (space_i < 3'd4) & (guard == 2'd0);
+  wire issue_q = llr_avail[read_lane_q] & (issued_q != 5'd28) & (open_q != 2'd3) & (space_q < 3'd4) & (guard == 2'd0);
   wire pair_read = (issued_i == 5'd28) & (issued_q == 5'd28) & (outstanding_i == 2'd0) & (outstanding_q == 2'd0);
 
 
-  // Issue reads, at most two ahead of the returned words
+  // Issue reads, at most three ahead of the returned words
+  // A read returns four cycles after its issue, so three reads in flight let
+  // the buffer refill faster than the output drains it (one word a dimension
+  // every two cycles) and cover the gap between two block pairs. The lane
+  // holds three requests at most.
   always @(posedge clk) begin
     for (lane = 0; lane < LANES; lane = lane + 1) begin
       if (rst) begin
