@@ -9,7 +9,8 @@ bench in ``tb/``, ``design.json`` and the flow's scripts stay untouched, so
 signs it off. The base layout is that of the head, the compact layout of
 release 3.0 at 909 ps since that release, and the change's sign-off runs
 under the compact limits (``signoff/mapd_change.toml`` and
-``signoff/mapd_metal.toml`` include them). There are two kinds. The
+``signoff/mapd_metal.toml`` include them) and the release's goals, the
+block's 1.5% share of the static drop among them. There are two kinds. The
 functional ECO adds cells where the change needs them. The metal-only ECO
 builds the change from the spare cells of the base layout and changes only
 the lower metal, so the base layers and upper masks are reused.

@@ -108,6 +108,13 @@ max = 88
 figure = "port_skew_ns"
 max = 0.040
 
+# Static drop, the block's share
+# The integration notes give the block half of the 3% limit on each rail, the
+# chip's grid and bumps the other half.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
 # Size of the ECO
 # Every start cell is locked while the patch is placed, so no cell may move.
 # The other bounds are set for each change from the size that its synthesis

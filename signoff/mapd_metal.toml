@@ -108,6 +108,13 @@ max = 88
 figure = "port_skew_ns"
 max = 0.040
 
+# Static drop, the block's share
+# The integration notes give the block half of the 3% limit on each rail, the
+# chip's grid and bumps the other half.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
 # Size of the ECO
 # A metal-only change adds, removes, moves and resizes no cell. The bound on
 # rerouted nets is set for each change from its patch report (release 1.4's
