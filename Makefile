@@ -457,3 +457,28 @@ clean-flow:
 .PHONY: check-cases
 check-cases:
 	$(MAKE) --no-print-directory -C model check
+
+# Peak-rate run of the testbench, with the design at five lanes and at its default
+# Only this target defines MAPD_TB_LANES, so the bench's run list keeps the
+# design's own parameters.
+BENCH_DIR     := $(BUILD)/tb
+BENCH_SOURCES := tb/mapd_tb.sv $(wildcard rtl/*.v sim/*.v) \
+                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+PEAK_LANES    := 5 4
+PEAK_DEFINE_5 := +define+MAPD_TB_LANES=5
+PEAK_RUN      := +test=peak +period_ns=0.909
+.PHONY: bench-peak
+bench-peak: $(foreach lanes,$(PEAK_LANES),$(BENCH_DIR)/peak_lanes$(lanes)/Vmapd_tb)
+	@status=0; summary=; for lanes in $(PEAK_LANES); do \
+	  log=$(BENCH_DIR)/peak_lanes$$lanes.log; \
+	  echo "bench-peak: LANES = $$lanes"; \
+	  $(BENCH_DIR)/peak_lanes$$lanes/Vmapd_tb $(PEAK_RUN) > $$log 2>&1; \
+	  grep -v '^- ' $$log; \
+	  if grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  summary="$$summary, LANES = $$lanes $$verdict"; \
+	done; echo "bench-peak:$${summary#,}"; exit $$status
+
+$(BENCH_DIR)/peak_lanes%/Vmapd_tb: $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module mapd_tb -Mdir $(@D) $(PEAK_DEFINE_$*) $(BENCH_SOURCES) \
+	  > $(@D).build.log 2>&1 || (tail -20 $(@D).build.log; exit 1)

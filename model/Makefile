@@ -9,7 +9,7 @@ LDLIBS := -lm
 GENERATOR := $(BUILD)/gen_cases
 CHECKER := $(BUILD)/check_model
 CASE_DIRECTORY := tests/cases
-CASE_NAMES := workload highsnr freeze stepmin stepmax neighbors short
+CASE_NAMES := workload highsnr freeze stepmin stepmax neighbors short peak
 
 # Run from the project root, so that each case records a short command line
 GENERATE = cd $(ROOT) && build/model/gen_cases --directory $(CASE_DIRECTORY)
@@ -48,6 +48,9 @@ cases: $(GENERATOR)
 	  --purpose "Left neighbor absent while its ICI seeds are nonzero, right neighbor valid in 70% of cycles with random data otherwise."
 	$(GENERATE) --case short --block-pairs 5 --seed 7 --snr 18 --isi-seeds near --ici-seeds near --step 6 \
 	  --purpose "Short stream for the reset tests."
+	$(GENERATE) --case peak --block-pairs 420 --seed 8 --snr 18 --isi-seeds reset --ici-seeds zero --step 6 \
+	  --left 0 --right 0 \
+	  --purpose "Long stream for the peak-rate run, with the reset seeds and step and both neighbors absent."
 
 # Regenerate into the build folder, compare, then check the committed files against the model
 check: all

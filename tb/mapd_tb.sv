@@ -25,8 +25,8 @@ module mapd_tb;
   localparam logic [5:0] LLR_LOWEST = 6'b100001;
 
   // Bench limits
-  localparam int MAX_INPUT_LINES = 1 << 14;
-  localparam int MAX_OUTPUT_LINES = 1 << 14;
+  localparam int MAX_INPUT_LINES = 1 << 15;
+  localparam int MAX_OUTPUT_LINES = 1 << 15;
   localparam int RESET_GRACE_CYCLES = 8;
   localparam int QUIET_CYCLES = 600;
   localparam int APB_TIMEOUT_EDGES = 64;
@@ -64,6 +64,11 @@ module mapd_tb;
   localparam int PATTERN_BURST = 2;
   localparam int PATTERN_PAUSES = 3;
   localparam int PATTERN_OVER_BURST = 4;
+  localparam int PATTERN_PEAK = 5;
+
+  // Peak-rate run
+  localparam int PEAK_STATUS_INTERVAL = 1000;
+  localparam int PEAK_MIN_SPINE_CYCLES = 25000;
 
   // Decision expectation of one spine cycle
   localparam int EXPECT_NONE = 0;
@@ -137,6 +142,15 @@ module mapd_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // Lane count of a bench-only build
+  // Only the peak-rate target defines MAPD_TB_LANES. The run list builds the design with its own parameters.
+`ifdef MAPD_TB_LANES
+  defparam dut.LANES = `MAPD_TB_LANES;
+  localparam int BUILD_LANES = `MAPD_TB_LANES;
+`else
+  localparam int BUILD_LANES = 0;
+`endif
 
   // Run options
   string test_name;
@@ -705,6 +719,8 @@ module mapd_tb;
         return 1'b1;
       PATTERN_OVER_BURST:
         return ((core_cycle - stream_origin) % SPINE_WINDOW) < over_burst_valid;
+      PATTERN_PEAK:
+        return next_line == 0 || ((core_cycle - line_cycle[0]) % SPINE_WINDOW) < SPINE_WINDOW_VALID;
       PATTERN_BURST: begin
         if (core_cycle - burst_origin >= burst_segment_cycles)
           new_burst_shape();
@@ -1883,6 +1899,99 @@ module mapd_tb;
     check_signs(0);
   endtask
 
+  // Peak rate from the reset values, 57 valid cycles and 7 idle ones from the first line on
+  task automatic test_peak();
+    logic [31:0] status;
+    bit streaming;
+    int next_read;
+    int reads;
+    int spine_cycles;
+
+    power_on();
+    load_case("peak");
+    if (!config_is_reset_values())
+      fail("case peak must keep the reset seeds, step and control, because this run writes no register");
+    if (BUILD_LANES > 0)
+      note($sformatf("design built with LANES = %0d", BUILD_LANES));
+    else
+      note("design built with its own LANES");
+    release_core();
+
+    // Stream and drain with STATUS read every 1000 cycles
+    streaming = 1'b1;
+    reads = 0;
+    fork
+      begin
+        run_stream(PATTERN_PEAK, case_input_lines, "peak rate");
+        drain("peak rate");
+        streaming = 1'b0;
+      end
+      begin
+        next_read = core_cycle + PEAK_STATUS_INTERVAL;
+        while (streaming) begin
+          if (core_cycle < next_read) begin
+            wait_core(1);
+          end else begin
+            read_status(status);
+            reads++;
+            note($sformatf("cycle %0d of the stream: input line %0d, LLR line %0d, STATUS 0x%08h",
+                           core_cycle - stream_origin, next_line, out_index, status));
+            next_read += PEAK_STATUS_INTERVAL;
+          end
+        end
+      end
+    join
+
+    // Check the stimulus line by line
+    for (int i = 1; i < case_input_lines; i++)
+      if (line_cycle[i] - line_cycle[0] != (i / SPINE_WINDOW_VALID) * SPINE_WINDOW + i % SPINE_WINDOW_VALID)
+        fail($sformatf("input line %0d went out %0d cycles after line 0, off the 57 in 64 pattern", i,
+                       line_cycle[i] - line_cycle[0]));
+    if (rule_peak != SPINE_WINDOW_VALID)
+      fail($sformatf("peak spine load %0d of %0d cycles, expected %0d", rule_peak, SPINE_WINDOW,
+                     SPINE_WINDOW_VALID));
+    spine_cycles = line_cycle[case_input_lines - 1] - line_cycle[0] + 1;
+    if (spine_cycles < PEAK_MIN_SPINE_CYCLES)
+      fail($sformatf("spine traffic lasted %0d cycles, at least %0d needed", spine_cycles, PEAK_MIN_SPINE_CYCLES));
+    note($sformatf("%0d input lines in %0d spine cycles at 57 in 64, %0d LLR lines, %0d STATUS reads with OVERRUN 0",
+                   case_input_lines, spine_cycles, out_index, reads));
+
+    report_pair_latency();
+    check_counters_at_end(0, 0, 1);
+    check_signs(0);
+  endtask
+
+  // LLR latency of each pair from its input line 56b + 60
+  task automatic report_pair_latency();
+    int pairs;
+    int trigger;
+    int first;
+    int last;
+    int first_low;
+    int first_high;
+    int last_low;
+    int last_high;
+    pairs = case_output_lines / PAIR_LINES;
+    first_low = LLR_BOUND_CYCLES;
+    first_high = -LLR_BOUND_CYCLES;
+    last_low = LLR_BOUND_CYCLES;
+    last_high = -LLR_BOUND_CYCLES;
+    for (int b = 0; b < pairs; b++) begin
+      trigger = PAIR_LINES * b + TRIGGER_OFFSET_LINES;
+      first = out_cycle[PAIR_LINES * b] - line_cycle[trigger];
+      last = out_cycle[PAIR_LINES * b + PAIR_LINES - 1] - line_cycle[trigger];
+      first_low = first < first_low ? first : first_low;
+      first_high = first > first_high ? first : first_high;
+      last_low = last < last_low ? last : last_low;
+      last_high = last > last_high ? last : last_high;
+      if (b < 3 || b >= pairs - 3 || b % 100 == 0)
+        note($sformatf("pair %0d: first LLR line %0d cycles and last %0d cycles after input line %0d", b, first,
+                       last, trigger));
+    end
+    note($sformatf("%0d pairs: first LLR line %0d to %0d and last %0d to %0d cycles after input line 56b + 60",
+                   pairs, first_low, first_high, last_low, last_high));
+  endtask
+
   // Send the first pairs of the loaded case after a core reset
   task automatic run_prefix(input int pairs, input string phase);
     run_stream(PATTERN_GREEDY, prefix_lines(pairs), phase);
@@ -2307,6 +2416,7 @@ module mapd_tb;
       "reset_sweep": test_reset_sweep();
       "highsnr": test_highsnr();
       "apb_in_reset": test_apb_in_reset();
+      "peak": test_peak();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_overrun_clear("at the end of the run");
