@@ -6,10 +6,6 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core pclk}]
 
-# Test mode
-# Hold scan_en high because the chains shift throughout this mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # Boundary drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_load 10 [all_outputs]
@@ -49,6 +45,10 @@ set_input_delay {*}$apb_outside -min 0 [get_ports $apb_in]
 set_output_delay {*}$apb_outside -max 4000 [get_ports $apb_out]
 set_output_delay {*}$apb_outside -min 0 [get_ports $apb_out]
 
+# scan_en also reaches the SE pins of chain 15, so it carries the same budget on pclk
+set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+
 # Clock crossings
 # Bound each crossing to one functional clk_core period, the same bound as in mapd_func.sdc,
 # because the clocks stay asynchronous while the chains shift.
@@ -57,6 +57,10 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 # Drop hold on the crossings, because no edge pairs the two clocks.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+# Time scan_en at each flip-flop and clock gate against that cell's own clock
+# alone, because the port carries a budget on each clock and crosses nothing.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # Asynchronous resets
 # Bound the reset pins as in mapd_func.sdc, because they are asynchronous at the pin and

@@ -300,6 +300,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+source [file join [file dirname [info script]] release_scan_enable.tcl]
 set_false_path -hold -to $memory_inputs
 repair_timing_helper
 unset_path_exceptions -hold -to $memory_inputs
@@ -307,6 +308,7 @@ set before [hold_buffer_count]
 repair_timing -hold -hold_margin $::env(MAPD_MEMORY_HOLD_MARGIN) -verbose
 puts "cts: [expr {[hold_buffer_count] - $before}] hold buffers added for [llength $memory_inputs] memory inputs\
       at a margin of $::env(MAPD_MEMORY_HOLD_MARGIN) ps, [hold_buffer_count] hold buffers in all"
+source [file join [file dirname [info script]] restore_scan_enable.tcl]
 group_added_cells
 detailed_placement
 check_placement -verbose
