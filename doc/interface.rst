@@ -17,15 +17,17 @@ Port                       Dir   Width   Edge              Function
                                                            39:30 slot 1 Q. Slot 0 is the earlier symbol.
 ``llr_valid``              out   1       south             Two symbols of LLRs are on ``llr_data``
 ``llr_data``               out   24      south             Bits 5:0 slot 0 I, 11:6 slot 0 Q, 17:12 slot 1 I,
-                                                           23:18 slot 1 Q
+                                                           23:18 slot 1 Q. Undefined while ``llr_valid`` is 0.
 ``left_dec_in``            in    4       south, west end   Left neighbor's tentative decisions, bit 0 slot 0 I,
                                                            bit 1 slot 0 Q, bit 2 slot 1 I, bit 3 slot 1 Q
 ``left_dec_in_valid``      in    1       south, west end   ``left_dec_in`` holds decisions
-``left_dec_out``           out   4       south, west end   Tentative decisions to the left neighbor
+``left_dec_out``           out   4       south, west end   Tentative decisions to the left neighbor, undefined
+                                                           while ``left_dec_out_valid`` is 0
 ``left_dec_out_valid``     out   1       south, west end   ``left_dec_out`` holds decisions
 ``right_dec_in``           in    4       south, east end   Right neighbor's tentative decisions
 ``right_dec_in_valid``     in    1       south, east end   ``right_dec_in`` holds decisions
-``right_dec_out``          out   4       south, east end   Tentative decisions to the right neighbor
+``right_dec_out``          out   4       south, east end   Tentative decisions to the right neighbor, undefined
+                                                           while ``right_dec_out_valid`` is 0
 ``right_dec_out_valid``    out   1       south, east end   ``right_dec_out`` holds decisions
 ``apb_psel``               in    1       north             APB select
 ``apb_penable``            in    1       north             APB enable
@@ -51,6 +53,10 @@ edge, from west to east, the pins are the left neighbor ports, ``spine_valid``
 and ``spine_data``, ``llr_valid`` and ``llr_data``, then the right neighbor
 ports. Within a bus the order is time slot, then I before Q, then LSB first.
 
+``clk_core`` must be faster than ``pclk``, at a period of 909 ps or more.
+Bounds in ``pclk`` cycles hold at the nominal periods unless they say
+otherwise.
+
 Spine
 -----
 
@@ -61,7 +67,8 @@ spine.
 
 The block accepts ``spine_valid`` only while core ready is set (``STATUS``).
 Accepted symbols are numbered from 0 after each core reset. Valid cycles before
-core ready are discarded and counted in ``DISCARD_COUNT``.
+core ready are discarded. They are counted in ``DISCARD_COUNT``, except those
+while ``rst_core_n`` is low and in the 4 ``clk_core`` cycles after it rises.
 
 LLR output
 ----------
@@ -123,10 +130,11 @@ Address      Name                      Access  Bits                             
 ===========  ========================  ======  =========================================================================================  ==========
 0x000        ``CONTROL``               RW      0: ``FREEZE``, hold the taps                                                               0
 0x004        ``STEP``                  RW      3:0: ``SHIFT``, LMS step 2^-SHIFT                                                          6
-0x008        ``STATUS``                RO      0: ``CORE_READY``, 1: ``CONFIG_PENDING``, 2: ``OVERRUN``                                   0
+0x008        ``STATUS``                RO      0: ``CORE_READY``, 1: ``CONFIG_PENDING``, 2: ``OVERRUN``                                   0x2
 0x00C        ``ID``                    RO      31:0: 0x4D415044                                                                           0x4D415044
 0x010        ``DISCARD_COUNT``         RO      31:0: spine valid cycles discarded before core ready                                       0
-0x014        ``PAIR_COUNT``            RO      31:0: block pairs dealt to the lanes                                                       0
+0x014        ``PAIR_COUNT``            RO      31:0: block pairs dealt to the lanes, pair 0 at initialization and pair ``b`` when its     0
+                                               first sample (symbol ``112b - 8``) is dealt
 0x018        ``EPOCH_COUNT``           RO      31:0: epochs written after epoch 0                                                         0
 0x01C        ``LLR_COUNT``             RO      31:0: ``llr_valid`` cycles                                                                 0
 0x100-0x110  ``SEED_ISI_I[0..4]``      RW      11:0: ISI seed tap ``h_I[m]`` at 0x100 + 4m                                                see below
@@ -139,10 +147,23 @@ The ISI seeds reset to ``h[0] = 512`` (128 sample LSBs) and ``h[1..4] = 0``.
 Taps are 12-bit two's complement, read back sign-extended to 32 bits.
 
 A read of a configuration register returns the value last written, whether or
-not the core has received it. ``CONFIG_PENDING`` is 1 from a write until the
-core has captured a transfer that includes it. The counters belong to the core
-and are captured by the APB side continuously. While the core is in reset, a
-read returns the last value captured. A core reset clears them.
+not the core has received it. ``CONFIG_PENDING`` is 1 from a write or an APB
+reset until the core has captured a transfer of the new values. With the core
+out of reset, ``CONFIG_PENDING`` reads 0 at most 12 ``pclk`` cycles after the
+last write, at the nominal periods. A write at the start of a transfer waits
+for that transfer and the next one, which starts 7 cycles later and ends 3
+cycles after that. A read shows the flag as it stood two cycles before it
+completes.
+
+The counters belong to the core and are captured by the APB side
+continuously. From 12 ``pclk`` cycles after the end of either reset, a read
+returns them and ``CORE_READY`` as they stood at most 16 ``pclk`` cycles
+earlier, at the nominal periods. While the core is in reset, a read returns
+the last value captured. A core reset clears them.
+
+``pclk`` can stop between accesses while neither reset is asserted. The
+transfers wait for it, and the status is current 16 ``pclk`` cycles after it
+restarts.
 
 Spine overrun
 ^^^^^^^^^^^^^
@@ -172,10 +193,11 @@ after the ``clk_core`` cycle of the loss, with both clocks at their nominal
 periods.
 
 ``OVERRUN`` counts only in a read that also returns ``CORE_READY`` = 1. Both
-bits read 0 from at most 5 ``pclk`` cycles after ``rst_core_n`` falls until
-the core is ready again, and after an APB reset until the next status transfer
-has arrived, so a read in the first cycle after a core reset returns 0. No
-read returns ``OVERRUN`` = 1 with ``CORE_READY`` = 0.
+bits read 0 from at most 4 ``pclk`` plus 5 ``clk_core`` cycles after
+``rst_core_n`` falls (5 ``pclk`` cycles at the nominal periods) until the core
+is ready again, and after an APB reset until the next status transfer has
+arrived. At the nominal periods a read in the first cycle after a core reset
+therefore returns 0. No read returns ``OVERRUN`` = 1 with ``CORE_READY`` = 0.
 
 While the spine keeps its rate rule, ``OVERRUN`` is never set. If a read
 returns ``OVERRUN`` = 0 and ``CORE_READY`` = 1, every LLR that left the block
@@ -220,8 +242,9 @@ Configuration and resets
 
 Every configuration write reaches the core, including writes while the core is
 initializing or in reset. ``FREEZE`` and ``STEP`` take effect at the first
-block pair whose symbol ``112q`` the block accepts after the core has received
-them. The seeds take effect at the next core initialization only.
+block pair ``q`` whose symbol ``112q`` the corner turn takes after the core has
+received them. The corner turn takes a symbol once the next valid spine cycle
+has arrived. The seeds take effect at the next core initialization only.
 
 =====================================  =================================================================
 Case                                   Outcome
@@ -229,7 +252,9 @@ Case                                   Outcome
 Core reset alone                       The core stops, discards its blocks in flight and clears its
                                        counters. After the reset it takes the whole configuration from
                                        the register file, builds epoch 0 from the seeds and asserts
-                                       ``CORE_READY``. No LLR or decision leaves in between.
+                                       ``CORE_READY``. Outputs of the ending session can still leave in
+                                       the 5 ``clk_core`` cycles after ``rst_core_n`` falls. No other
+                                       LLR or decision leaves in between.
 APB reset alone                        The register file returns to its reset values. These are sent to
                                        the core, whose step and freeze follow them at the next block
                                        pair. Traffic and taps continue.
@@ -238,14 +263,14 @@ Write while the core is not ready      Stored, and sent to the core as soon as i
 Two writes to one register             The last one wins in the register file and in the core.
 =====================================  =================================================================
 
-===================================================  =========================================================
-Rule                                                 Value
-===================================================  =========================================================
-Minimum low time of ``rst_core_n``                   20 ns, with both clocks running
-Minimum low time of ``rst_apb_n``                    20 ns (4 ``pclk`` cycles), with ``pclk`` running
-End of ``rst_core_n`` to ``CORE_READY`` in the core  at most 300 ``clk_core`` cycles, with ``pclk`` at 200 MHz
-End of ``rst_apb_n`` to the first completed access   at most 4 ``pclk`` cycles
-===================================================  =========================================================
+==========================================================================================  =========================================================
+Rule                                                                                        Value
+==========================================================================================  =========================================================
+Minimum low time of ``rst_core_n``                                                          20 ns, with both clocks running
+Minimum low time of ``rst_apb_n``                                                           20 ns (4 ``pclk`` cycles), with ``pclk`` running
+End of ``rst_core_n``, or of ``rst_apb_n`` if that is later, to ``CORE_READY`` in the core  at most 300 ``clk_core`` cycles, with ``pclk`` at 200 MHz
+End of ``rst_apb_n`` to the first completed access                                          at most 4 ``pclk`` cycles
+==========================================================================================  =========================================================
 
 No port accepts a transfer while the logic behind it is in reset. The spine is
 not accepted before core ready, APB accesses wait on ``apb_pready`` during the
