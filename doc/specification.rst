@@ -235,16 +235,23 @@ the symbols and not on where the spine pauses.
 
 ``D`` must let update ``p - D`` be written before the earliest use of epoch
 ``e(p)``. A lane fetches the table word of its next block when its current
-block starts, which for pair ``p`` is the start of pair ``p - 2``'s block in
-the same lane. Between the start of block pair ``p - 8`` and that of pair
-``p - 2`` lie 672 symbols, at least 377 cycles at the peak burst. Update
-``p - 8`` needs at most 120 cycles of forward pass, the queue ahead of it in
-its lane (at most 6 cycles at the peak burst), 20 backward steps and the LLR
-pipeline, the estimator's accumulation and level build (about 100 cycles),
-and the table write, about 260 cycles in all. The canceller needs the tap set
-at symbol ``112p``, later still. ``D = 8`` leaves over 100 cycles of margin. A
-table fetch or tap set of an epoch that has not been written yet sets the
-overrun flag (see "Overrun detection").
+block starts, so the word of block ``j`` is fetched at the start of block
+``j - LANES``. With four lanes that is pair ``p - 2``'s block of the same
+dimension, 672 symbols after the start of pair ``p - 8``. With five lanes the
+I word of pair ``p`` (block ``2p``) is fetched at the start of block
+``2p - 5``, the Q block of pair ``p - 3``, only 560 symbols after the start
+of pair ``p - 8``, and the Q word at the start of pair ``p - 2``'s I block.
+Under the rate rule 672 symbols take at least 371 cycles and 560 symbols at
+least 308. Update ``p - 8`` needs at most 120 cycles of forward pass, the
+queue ahead of it in its lane (at most 6 cycles at the peak burst), 20
+backward steps and the LLR pipeline, the estimator's accumulation and level
+build (about 100 cycles), and the table write, about 260 cycles in all.
+``D = 8`` therefore leaves a margin of about 110 cycles with four lanes and
+about 50 with five. In simulation at the peak burst the smallest lead from an
+epoch's write to its fetch was 147 cycles with four lanes and 84 with five.
+The canceller needs the tap set at symbol ``112p``, later still. A table
+fetch or tap set of an epoch that has not been written yet sets the overrun
+flag (see "Overrun detection").
 
 An epoch word is overwritten 32 updates later, long after every block that
 uses it has ended.
@@ -323,7 +330,7 @@ Overrun detection
 you that the spine broke its rate rule and the block lost data. The rate rule
 keeps every store of the block from being overrun. At the peak burst a lane is
 offered a block every 125.75 cycles for 120 cycles of work, the table and tap
-epochs are written over 100 cycles before their use, and the LMS estimator
+epochs are written before their use (see "Epochs"), and the LMS estimator
 finishes an update before its window slot comes round again. The front end,
 the canceller and the dealing side of the corner turn take one valid cycle per
 cycle at any rate and hold nothing that a faster spine could overwrite, and
@@ -356,11 +363,6 @@ the rule holds, none of the conditions occurs, because the lane schedule and
 the epoch lag are derived for the peak burst. Up to release 1.1 the same
 conditions were simulation assertions, which never fired in any run, and the
 testbench reads ``OVERRUN`` = 0 at the end of every run that keeps the rule.
-In the testbench a spine of 58 valid cycles in 64 still leaves every LLR exact
-and ``OVERRUN`` at 0, while 59 in 64 overwrites an LLR slot after about 2,700
-cycles. The block therefore sustains less than the 3.73 LLRs a cycle of the
-lane schedule (59.7 valid cycles in 64), because of the lanes' stalls, but
-more than the rule.
 
 Two terms compare epochs on five bits. While the rule holds,
 ``updates_done`` leads the epoch of a table fetch and of the canceller's tap
@@ -380,10 +382,11 @@ The register file's ``overrun`` joins the status word that carries
 ``pclk`` with it, as held data qualified by the synchronized request. The APB
 side keeps its copy in ``status_overrun`` and, like the ready bit, clears it
 while the core is not alive and masks it with the alive level in the read, so
-that both bits fall together at a core reset and a read in the first cycle
-after it shows 0. The worst case from the loss to a read that returns 1 is one whole status
-transfer and the capture of the next (about 68 ns at the nominal periods),
-which the interface specification rounds up to 16 ``pclk`` cycles.
+that both bits fall together at a core reset and, at the nominal periods, a
+read in the first cycle after it shows 0. The worst case from the loss to a
+read that returns 1 is one whole status transfer and the capture of the next
+(about 68 ns at the nominal periods), which the interface specification
+rounds up to 16 ``pclk`` cycles.
 
 Clocks, resets and initialization
 ---------------------------------
@@ -415,9 +418,8 @@ the overrun flag) and the counters cross back the same way.
 After a core reset the core waits for the first complete transfer, builds
 epoch 0 from the seed taps, writes the 8 warm-up zeros of block pair 0 into
 lanes 0 and 1, and only then asserts core ready and accepts the spine. Spine
-valid cycles before core ready are discarded and counted. Seeds take effect
-only at this initialization. Step and freeze take effect at the next block
-pair.
+valid cycles before core ready are discarded. Seeds take effect only at this
+initialization. Step and freeze take effect at the next block pair.
 
 An APB reset alone returns the register file to its defaults. The pending flag
 sends them to the core, whose step and freeze follow at the next block pair,
