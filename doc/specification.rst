@@ -126,6 +126,17 @@ delivered symbol ``112b + 121``, because the last sample of the block (symbol
 ``112b + 119``) needs the canceller's look-ahead and both dimensions' blocks
 must be complete.
 
+The LLRs leave through two buffers of four words (16 LLRs) for each
+dimension, one for each of two block pairs. While the output drains pair
+``b`` from one buffer, the corner turn reads pair ``b + 1`` into the other
+from that pair's own two lanes, so the output runs on across the pair
+boundary. A read returns four cycles after its issue, and up to three reads
+of each dimension are in flight, so a buffer refills at up to three words in
+four cycles against the output's one word in two. A pair whose LLRs are
+ready therefore leaves in 56 cycles, against the 62.9 cycles between pairs
+at the spine's peak of 57 valid cycles in 64. The lanes serve LLR reads only
+in cycles that their sample reads leave free, which the read-ahead absorbs.
+
 Detector lane
 -------------
 

@@ -68,8 +68,8 @@ Signal                 Dir   Bits   Function
 =====================  ====  =====  ==================================================================
 
 A block arrives as exactly 64 transfers, in step order, at most one per
-cycle. ``llr_rd`` pulses at most once a cycle and at most two words ahead of
-``llr_rvalid``. After the 28th word of a block the lane frees its LLR space
+cycle. ``llr_rd`` pulses at most once a cycle and at most three words ahead
+of ``llr_rvalid``. After the 28th word of a block the lane frees its LLR space
 and drops ``llr_avail`` unless the next block is complete too. The lane serves
 LLR reads at a lower priority than its two passes, and in order.
 

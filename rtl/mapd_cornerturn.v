@@ -158,121 +158,157 @@ module mapd_cornerturn #(
     end
   end
 
-  // Lanes of the block pair being read
-  reg [LANE_BITS-1:0] read_lane_i;
-  reg [LANE_BITS-1:0] read_lane_q;
+  // Block pairs being read, one in each buffer
+  // While the output drains one buffer, the next pair's reads fill the other
+  // from that pair's own two lanes, so the output runs on across a pair
+  // boundary and a lane's read port serves its pair ahead of the output.
+  reg                 issue_buffer;
+  reg [LANE_BITS-1:0] issue_lane_i;
+  reg [LANE_BITS-1:0] issue_lane_q;
   reg [4:0]           issued_i;
   reg [4:0]           issued_q;
-  reg [1:0]           outstanding_i;
-  reg [1:0]           outstanding_q;
-  reg [1:0]           guard;
+  reg [LANE_BITS-1:0] buffer_lane_i [0:1];
+  reg [LANE_BITS-1:0] buffer_lane_q [0:1];
+  reg [1:0]           outstanding_i [0:1];
+  reg [1:0]           outstanding_q [0:1];
 
-  reg [23:0] fifo_i [0:3];
-  reg [23:0] fifo_q [0:3];
-  reg [2:0]  count_i;
-  reg [2:0]  count_q;
-  reg [1:0]  write_pointer_i;
-  reg [1:0]  write_pointer_q;
+  reg [23:0] fifo_i [0:7];
+  reg [23:0] fifo_q [0:7];
+  reg [2:0]  count_i [0:1];
+  reg [2:0]  count_q [0:1];
+  reg [1:0]  write_pointer_i [0:1];
+  reg [1:0]  write_pointer_q [0:1];
+  reg        output_buffer;
   reg [1:0]  read_pointer;
+  reg [4:0]  popped;
   reg        half;
 
-  wire returned_i = llr_rvalid[read_lane_i];
-  wire returned_q = llr_rvalid[read_lane_q];
-  wire [23:0] word_i = llr_rdata[24 * read_lane_i +: 24];
-  wire [23:0] word_q = llr_rdata[24 * read_lane_q +: 24];
+  // Route each returned word to its buffer by lane
+  // The two pairs in flight use four different lanes. A buffer with no read
+  // outstanding takes nothing, so a lane that its earlier pair used cannot
+  // write into it.
+  wire [1:0] returned_i;
+  wire [1:0] returned_q;
 
-  wire output_ready = (count_i != 3'd0) & (count_q != 3'd0);
+  assign returned_i[0] = llr_rvalid[buffer_lane_i[0]] & (outstanding_i[0] != 2'd0);
+  assign returned_i[1] = llr_rvalid[buffer_lane_i[1]] & (outstanding_i[1] != 2'd0);
+  assign returned_q[0] = llr_rvalid[buffer_lane_q[0]] & (outstanding_q[0] != 2'd0);
+  assign returned_q[1] = llr_rvalid[buffer_lane_q[1]] & (outstanding_q[1] != 2'd0);
+
+  wire output_ready = (count_i[output_buffer] != 3'd0) & (count_q[output_buffer] != 3'd0);
   wire pop = output_ready & half;
 
-  // Reuse the credit of a word that returns in this cycle
-  wire [1:0] open_i = outstanding_i - {1'b0, returned_i};
-  wire [1:0] open_q = outstanding_q - {1'b0, returned_q};
-  wire [2:0] space_i = {1'b0, outstanding_i} + count_i - {2'd0, pop};
-  wire [2:0] space_q = {1'b0, outstanding_q} + count_q - {2'd0, pop};
-  wire issue_i = llr_avail[read_lane_i] & (issued_i != 5'd28) & (open_i != 2'd3) & (space_i < 3'd4) & (guard == 2'd0);
-  wire issue_q = llr_avail[read_lane_q] & (issued_q != 5'd28) & (open_q != 2'd3) & (space_q < 3'd4) & (guard == 2'd0);
-  wire pair_read = (issued_i == 5'd28) & (issued_q == 5'd28) & (outstanding_i == 2'd0) & (outstanding_q == 2'd0);
-
-
-  // Issue reads, at most three ahead of the returned words
+  // Issue reads, at most three ahead of the returned words and four ahead of the output
   // A read returns four cycles after its issue, so three reads in flight let
-  // the buffer refill faster than the output drains it (one word a dimension
-  // every two cycles) and cover the gap between two block pairs. The lane
-  // holds three requests at most.
+  // a buffer refill faster than the output drains it (one word of each
+  // dimension every two cycles). The lane holds three requests at most.
+  wire issue_pop = pop & (output_buffer == issue_buffer);
+  wire [1:0] open_i = outstanding_i[issue_buffer] - {1'b0, returned_i[issue_buffer]};
+  wire [1:0] open_q = outstanding_q[issue_buffer] - {1'b0, returned_q[issue_buffer]};
+  wire [2:0] space_i = {1'b0, outstanding_i[issue_buffer]} + count_i[issue_buffer] - {2'd0, issue_pop};
+  wire [2:0] space_q = {1'b0, outstanding_q[issue_buffer]} + count_q[issue_buffer] - {2'd0, issue_pop};
+  wire issue_i = llr_avail[issue_lane_i] & (issued_i != 5'd28) & (open_i != 2'd3) & (space_i < 3'd4);
+  wire issue_q = llr_avail[issue_lane_q] & (issued_q != 5'd28) & (open_q != 2'd3) & (space_q < 3'd4);
+
+  // Take the next pair once this one is issued and the output has left the other buffer
+  wire next_pair = (issued_i == 5'd28) & (issued_q == 5'd28) & (output_buffer == issue_buffer);
+
   always @(posedge clk) begin
     for (lane = 0; lane < LANES; lane = lane + 1) begin
       if (rst) begin
         llr_rd[lane] <= 1'b0;
       end else begin
-        llr_rd[lane] <= (issue_i && lane == read_lane_i) || (issue_q && lane == read_lane_q);
+        llr_rd[lane] <= (issue_i && lane == issue_lane_i) || (issue_q && lane == issue_lane_q);
       end
     end
   end
 
   always @(posedge clk) begin
     if (rst) begin
-      read_lane_i <= 3'd0;
-      read_lane_q <= 3'd1;
+      issue_buffer <= 1'b0;
+      issue_lane_i <= 3'd0;
+      issue_lane_q <= 3'd1;
       issued_i <= 5'd0;
       issued_q <= 5'd0;
-      outstanding_i <= 2'd0;
-      outstanding_q <= 2'd0;
-      guard <= 2'd0;
+      buffer_lane_i[0] <= 3'd0;
+      buffer_lane_q[0] <= 3'd1;
+      buffer_lane_i[1] <= 3'd2;
+      buffer_lane_q[1] <= lane_plus(3'd0, 3'd3);
+    end else if (next_pair) begin
+      issue_buffer <= ~issue_buffer;
+      issue_lane_i <= lane_plus(issue_lane_i, 3'd2);
+      issue_lane_q <= lane_plus(issue_lane_q, 3'd2);
+      issued_i <= 5'd0;
+      issued_q <= 5'd0;
+      buffer_lane_i[~issue_buffer] <= lane_plus(issue_lane_i, 3'd2);
+      buffer_lane_q[~issue_buffer] <= lane_plus(issue_lane_q, 3'd2);
     end else begin
-      outstanding_i <= outstanding_i + {1'b0, issue_i} - {1'b0, returned_i};
-      outstanding_q <= outstanding_q + {1'b0, issue_q} - {1'b0, returned_q};
-      if (pair_read) begin
-        read_lane_i <= lane_plus(read_lane_i, 3'd2);
-        read_lane_q <= lane_plus(read_lane_q, 3'd2);
-        issued_i <= 5'd0;
-        issued_q <= 5'd0;
-        guard <= 2'd2;
+      issued_i <= issued_i + {4'd0, issue_i};
+      issued_q <= issued_q + {4'd0, issue_q};
+    end
+  end
+
+  // Word buffers of each dimension, two pairs deep
+  integer buffer;
+
+  always @(posedge clk) begin
+    for (buffer = 0; buffer < 2; buffer = buffer + 1) begin
+      if (rst) begin
+        outstanding_i[buffer] <= 2'd0;
+        outstanding_q[buffer] <= 2'd0;
+        count_i[buffer] <= 3'd0;
+        count_q[buffer] <= 3'd0;
+        write_pointer_i[buffer] <= 2'd0;
+        write_pointer_q[buffer] <= 2'd0;
       end else begin
-        issued_i <= issued_i + {4'd0, issue_i};
-        issued_q <= issued_q + {4'd0, issue_q};
-        if (guard != 2'd0) begin
-          guard <= guard - 2'd1;
+        outstanding_i[buffer] <= outstanding_i[buffer] + {1'b0, issue_i && issue_buffer == buffer} - {1'b0, returned_i[buffer]};
+        outstanding_q[buffer] <= outstanding_q[buffer] + {1'b0, issue_q && issue_buffer == buffer} - {1'b0, returned_q[buffer]};
+        count_i[buffer] <= count_i[buffer] + {2'd0, returned_i[buffer]} - {2'd0, pop && output_buffer == buffer};
+        count_q[buffer] <= count_q[buffer] + {2'd0, returned_q[buffer]} - {2'd0, pop && output_buffer == buffer};
+        if (returned_i[buffer]) begin
+          write_pointer_i[buffer] <= write_pointer_i[buffer] + 2'd1;
         end
+        if (returned_q[buffer]) begin
+          write_pointer_q[buffer] <= write_pointer_q[buffer] + 2'd1;
+        end
+      end
+      if (returned_i[buffer]) begin
+        fifo_i[{buffer[0], write_pointer_i[buffer]}] <= llr_rdata[24 * buffer_lane_i[buffer] +: 24];
+      end
+      if (returned_q[buffer]) begin
+        fifo_q[{buffer[0], write_pointer_q[buffer]}] <= llr_rdata[24 * buffer_lane_q[buffer] +: 24];
       end
     end
   end
 
-  // Word buffers of each dimension
+  // Drain one buffer a pair at a time
+  // A pair is 28 words of each dimension, a multiple of four, so the read
+  // pointer starts each buffer at its first word.
   always @(posedge clk) begin
     if (rst) begin
-      count_i <= 3'd0;
-      count_q <= 3'd0;
-      write_pointer_i <= 2'd0;
-      write_pointer_q <= 2'd0;
+      output_buffer <= 1'b0;
       read_pointer <= 2'd0;
+      popped <= 5'd0;
       half <= 1'b0;
     end else begin
-      count_i <= count_i + {2'd0, returned_i} - {2'd0, pop};
-      count_q <= count_q + {2'd0, returned_q} - {2'd0, pop};
-      if (returned_i) begin
-        write_pointer_i <= write_pointer_i + 2'd1;
-      end
-      if (returned_q) begin
-        write_pointer_q <= write_pointer_q + 2'd1;
-      end
       if (output_ready) begin
         half <= ~half;
       end
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
+        if (popped == 5'd27) begin
+          popped <= 5'd0;
+          output_buffer <= ~output_buffer;
+        end else begin
+          popped <= popped + 5'd1;
+        end
       end
-    end
-    if (returned_i) begin
-      fifo_i[write_pointer_i] <= word_i;
-    end
-    if (returned_q) begin
-      fifo_q[write_pointer_q] <= word_q;
     end
   end
 
   // Output two symbols a cycle
-  wire [23:0] head_i = fifo_i[read_pointer];
-  wire [23:0] head_q = fifo_q[read_pointer];
+  wire [23:0] head_i = fifo_i[{output_buffer, read_pointer}];
+  wire [23:0] head_q = fifo_q[{output_buffer, read_pointer}];
 
   // LLRs leave in -31 to +31: the decoder that takes llr_data codes each LLR
   // as a sign and a 5-bit magnitude, so -32 leaves as -31 (release 1.4). The

@@ -273,7 +273,9 @@ module lane_flags (
   wire [2:0] lane_current = dut.u_cornerturn.lane_current_i;
   wire [2:0] lane_previous = dut.u_cornerturn.lane_previous_i;
   wire [2:0] lane_next = dut.u_cornerturn.lane_next_i;
-  wire [2:0] read_lane = dut.u_cornerturn.read_lane_i;
+  wire [2:0] issue_lane = dut.u_cornerturn.issue_lane_i;
+  wire [2:0] buffer_lane_0 = dut.u_cornerturn.buffer_lane_i[0];
+  wire [2:0] buffer_lane_1 = dut.u_cornerturn.buffer_lane_i[1];
 
   always @(posedge clk) begin
     if (settled) begin
@@ -283,15 +285,21 @@ module lane_flags (
       assert (!lane_current[0] && lane_current <= 3'd2 && dut.u_cornerturn.lane_current_q == lane_current + 3'd1);
       assert (!lane_previous[0] && lane_previous <= 3'd2 && dut.u_cornerturn.lane_previous_q == lane_previous + 3'd1);
       assert (!lane_next[0] && lane_next <= 3'd2 && dut.u_cornerturn.lane_next_q == lane_next + 3'd1);
-      assert (!read_lane[0] && read_lane <= 3'd2 && dut.u_cornerturn.read_lane_q == read_lane + 3'd1);
+      assert (!issue_lane[0] && issue_lane <= 3'd2 && dut.u_cornerturn.issue_lane_q == issue_lane + 3'd1);
+      assert (!buffer_lane_0[0] && buffer_lane_0 <= 3'd2 && dut.u_cornerturn.buffer_lane_q[0] == buffer_lane_0 + 3'd1);
+      assert (!buffer_lane_1[0] && buffer_lane_1 <= 3'd2 && dut.u_cornerturn.buffer_lane_q[1] == buffer_lane_1 + 3'd1);
       assert (dut.u_cornerturn.issued_i == dut.u_cornerturn.issued_q);
-      assert (dut.u_cornerturn.outstanding_i == dut.u_cornerturn.outstanding_q);
-      assert (dut.u_cornerturn.count_i == dut.u_cornerturn.count_q);
+      assert (dut.u_cornerturn.outstanding_i[0] == dut.u_cornerturn.outstanding_q[0]);
+      assert (dut.u_cornerturn.outstanding_i[1] == dut.u_cornerturn.outstanding_q[1]);
+      assert (dut.u_cornerturn.count_i[0] == dut.u_cornerturn.count_q[0]);
+      assert (dut.u_cornerturn.count_i[1] == dut.u_cornerturn.count_q[1]);
     end
     if (before_tables) begin
-      assert (lane_current == 3'd0 && !dut.u_cornerturn.previous_exists && read_lane == 3'd0);
-      assert (dut.u_cornerturn.issued_i == 5'd0 && dut.u_cornerturn.outstanding_i == 2'd0 && dut.u_cornerturn.count_i == 3'd0);
-      assert (dut.u_cornerturn.guard == 2'd0 && dut.llr_rd == 4'd0);
+      assert (lane_current == 3'd0 && !dut.u_cornerturn.previous_exists && issue_lane == 3'd0);
+      assert (dut.u_cornerturn.issued_i == 5'd0 && dut.u_cornerturn.issue_buffer == 1'b0);
+      assert (dut.u_cornerturn.outstanding_i[0] == 2'd0 && dut.u_cornerturn.outstanding_i[1] == 2'd0);
+      assert (dut.u_cornerturn.count_i[0] == 3'd0 && dut.u_cornerturn.count_i[1] == 3'd0);
+      assert (dut.llr_rd == 4'd0);
     end
   end
 
