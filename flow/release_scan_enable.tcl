@@ -13,6 +13,11 @@ puts "repair: scan_en released"
 # to every SE pin and clock-gate test enable, and the flip-flops nearest the
 # port see it before their clock. Hold repair needs only the -min delay, and
 # without a -max delay the pins keep no setup check at the functional period.
+# The placement stage reads the flow's own copy of the constraints, which
+# lacks the helper that gives the mean arrival.
+if {[info commands at_mean_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival pclk] -min 0 -add_delay [get_ports scan_en]
 set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
