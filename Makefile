@@ -25,7 +25,7 @@ OUTLINE_INPUTS   := $(NETLIST) scripts/outline.tcl flow/config.mk
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/config.mk flow/mapd.pins flow/pins.tcl flow/macros.tcl \
                     flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl flow/check_constraints.tcl \
                     flow/scan_swap.tcl flow/fastroute.tcl $(wildcard tools/flow.mk)
-PLACE_INPUTS     := flow/scan_stitch.tcl flow/scan_domains.tcl flow/spares.tcl flow/group_cells.tcl flow/release_scan_enable.tcl flow/restore_scan_enable.tcl flow/report.tcl flow/place_report.tcl
+PLACE_INPUTS     := flow/detail_place_setup.tcl flow/memory_gates.tcl flow/scan_stitch.tcl flow/scan_domains.tcl flow/spares.tcl flow/group_cells.tcl flow/release_scan_enable.tcl flow/restore_scan_enable.tcl flow/report.tcl flow/place_report.tcl
 CTS_INPUTS       := $(wildcard tools/tree_even.tcl) flow/cts_setup.tcl flow/cts_repair.tcl flow/release_scan_enable.tcl flow/restore_scan_enable.tcl flow/memory_clock.tcl flow/scan_restitch.tcl flow/scan_domains.tcl flow/group_cells.tcl
 ROUTE_INPUTS     := flow/fastroute.tcl flow/route_report.tcl
 ECO_INPUTS       := flow/eco.tcl flow/extract_timing.tcl flow/memory_clock.tcl flow/group_cells.tcl flow/release_scan_enable.tcl flow/final_setup.tcl scripts/extract_spef.tcl

@@ -84,7 +84,7 @@ export MAPD_SPARE_COLUMNS = 12
 export MAPD_SPARE_ROWS    = 5
 export PRE_RESIZE_TCL         = $(MAPD_FLOW_DIR)/release_scan_enable.tcl
 export POST_RESIZE_TCL        = $(MAPD_FLOW_DIR)/restore_scan_enable.tcl
-export PRE_DETAIL_PLACE_TCL   = $(MAPD_FLOW_DIR)/group_cells.tcl
+export PRE_DETAIL_PLACE_TCL   = $(MAPD_FLOW_DIR)/detail_place_setup.tcl
 export POST_DETAIL_PLACE_TCL  = $(MAPD_FLOW_DIR)/place_report.tcl
 export MAPD_PLACE_DIR        ?= $(WORK_HOME)/../place
 
