@@ -402,7 +402,10 @@ Every input is budgeted with a ``BUFx2_ASAP7_75t_R`` driving it and every
 output with a 10 fF load. Minimum input and output delays are 0 ns. The scan
 ports carry no data in functional operation, and their budgets are 40% of the
 period of their chain's clock. In scan shift every port except the clocks and
-resets has 40% of the 10 ns shift period (4 ns) outside the block. The
+resets has 40% of the 10 ns shift period (4 ns) outside the block.
+``scan_en`` has it on both clocks and is timed at each scan flip-flop and
+clock gate against that cell's own clock, with a minimum delay of 0 ns like
+the other inputs. The
 decision path between two slices has 100 ps left for the wire between them
 once both 550 ps budgets are taken, and the block's clock trees, which the two
 slices do not share, cost about 40 ps of it at 5% on-chip variation.
