@@ -133,9 +133,12 @@ from that pair's own two lanes, so the output runs on across the pair
 boundary. A read returns four cycles after its issue, and up to three reads
 of each dimension are in flight, so a buffer refills at up to three words in
 four cycles against the output's one word in two. A pair whose LLRs are
-ready therefore leaves in 56 cycles, against the 62.9 cycles between pairs
-at the spine's peak of 57 valid cycles in 64. The lanes serve LLR reads only
-in cycles that their sample reads leave free, which the read-ahead absorbs.
+ready therefore leaves in its 56 output cycles, against the 62.9 cycles
+between pairs at the spine's peak of 57 valid cycles in 64. The lanes serve
+LLR reads only in cycles that their sample reads leave free, which the
+read-ahead absorbs. In trial runs of a 26,000-cycle stream above the rule the
+latency stayed steady up to 60 valid cycles in 64 with five lanes and up to
+59 with four, where the lane schedule binds (run record "Release 3.1").
 
 Detector lane
 -------------
@@ -258,8 +261,9 @@ queue ahead of it in its lane (at most 6 cycles at the peak burst), 20
 backward steps and the LLR pipeline, the estimator's accumulation and level
 build (about 100 cycles), and the table write, about 260 cycles in all.
 ``D = 8`` therefore leaves a margin of about 110 cycles with four lanes and
-about 50 with five. In simulation at the peak burst the smallest lead from an
-epoch's write to its fetch was 147 cycles with four lanes and 84 with five.
+about 50 with five. In the testbench's burst run (seeds 1 to 12) the smallest
+lead from an epoch's write to the grant of its fetch was 148 cycles with four
+lanes and 85 with five (run record "Release 3.1").
 The canceller needs the tap set at symbol ``112p``, later still. A table
 fetch or tap set of an epoch that has not been written yet sets the overrun
 flag (see "Overrun detection").

@@ -6,8 +6,8 @@ change is made to a copy of the sources, and its difference from the base is
 edited into the final database of the base layout. The RTL in ``rtl/``, the
 bench in ``tb/``, ``design.json`` and the flow's scripts stay untouched, so
 ``make gds`` still builds the base layout and ``make signoff`` still
-signs it off. The base layout is that of the head, the compact layout of
-release 3.0 at 909 ps since that release, and the change's sign-off runs
+signs it off. The base layout is that of the head, the compact layout at
+909 ps since release 3.0 (release 3.1 at the head), and the change's sign-off runs
 under the compact limits (``signoff/mapd_change.toml`` and
 ``signoff/mapd_metal.toml`` include them) and the release's goals, the
 block's 1.5% share of the static drop among them. There are two kinds. The
@@ -24,7 +24,9 @@ plan's floorplan (run 48) and of release 3.0 (run 65), with a throw-away
 change each (``eco/trial_field_rtl.patch``, a one-bit control field, and
 ``eco/trial_invert_rtl.patch``, an inverted status bit), and each routed
 clean with every changed pin positive at SS and FF (run record "Release
-3.0"). No trial was signed off.
+3.0"). No trial was signed off. The trials ran at commit c48a890 on release
+3.0's layout. Both patches still apply to the sources of release 3.1, but
+neither ran on its layout.
 
 Run the ECO targets in the build folder of the base layout. With another
 ``BUILD``, the floorplan's stamp, which hashes the netlist's path with its
@@ -206,6 +208,6 @@ Two broken copies of the overrun logic, which the bench of release 1.3
 passes, are kept as patches: ``eco/overrun_broken_core.patch`` (the core flag
 also cleared by the APB reset) and ``eco/overrun_broken_status.patch`` (the
 APB side's copy left set by the APB reset). With either, the bench of
-release 1.4, the locked bench since, fails, for example::
+release 1.4 fails, for example::
 
     make change-function BUILD=build/broken CHANGE_PATCHES=eco/overrun_broken_core.patch
