@@ -39,7 +39,22 @@ HOLD_MEMORY_LIMIT ?= 312
 HOLD_CLASSES_COMMAND = python3 scripts/hold_classes.py --def $(HOLD_CHECK_DEF) --spef $(HOLD_CHECK_SPEF) \
     --timer $(CLOCK_TIMER) --work $(HOLD_CHECK_WORK) --memory-limit $(HOLD_MEMORY_LIMIT)
 
-.PHONY: scan-shift check-targets clock-tree hold-check own-checks
+# Scan enable paths in shift at SS and FF
+# Every SE pin and clock-gate test enable is timed from the budget of its own
+# clock, and the two false paths of the shift constraints remove exactly the
+# paths from the other clock's budget.
+SCAN_ENABLE_DEF  ?= $(CLOCK_DEF)
+SCAN_ENABLE_SDC  ?= constraints/mapd_shift.sdc
+SCAN_ENABLE_WORK ?= build/own/scan_enable
+SCAN_ENABLE_COMMAND = mkdir -p $(SCAN_ENABLE_WORK) && status=0 && for corner in SS FF; do \
+    case $$corner in SS) spef=$(CLOCK_SPEF_SS);; FF) spef=$(CLOCK_SPEF_FF);; esac; \
+    SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_DEF=$(SCAN_ENABLE_DEF) SCAN_ENABLE_SPEF=$$spef SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC) \
+      $(CLOCK_TIMER) -exit -no_init -no_splash -threads 4 scripts/scan_enable.tcl > $(SCAN_ENABLE_WORK)/$$corner.log 2>&1 || status=1; \
+    grep "^scan-enable" $(SCAN_ENABLE_WORK)/$$corner.log || echo "scan-enable $$corner: no report, log in $(SCAN_ENABLE_WORK)/$$corner.log"; \
+    grep -q "^scan-enable $$corner: .* PASS$$" $(SCAN_ENABLE_WORK)/$$corner.log || status=1; \
+  done; exit $$status
+
+.PHONY: scan-shift check-targets clock-tree hold-check scan-enable own-checks
 scan-shift:
 	@$(SCAN_SHIFT_COMMAND)
 
@@ -52,16 +67,20 @@ clock-tree:
 hold-check:
 	@$(HOLD_CLASSES_COMMAND)
 
+scan-enable:
+	@$(SCAN_ENABLE_COMMAND)
+
 # Run them all, whatever fails, then sum up
 own-checks:
 	@failed=""; summary=""; \
-	for check in scan-shift reset-xcheck check-targets clock-tree hold-check; do \
+	for check in scan-shift reset-xcheck check-targets clock-tree hold-check scan-enable; do \
 	  case $$check in \
 	    scan-shift)    command='$(SCAN_SHIFT_COMMAND)' ;; \
 	    reset-xcheck)  command='$(RESET_XCHECK_COMMAND)' ;; \
 	    check-targets) command='$(CHECK_TARGETS_COMMAND)' ;; \
 	    clock-tree)    command='$(CLOCK_TREE_COMMAND)' ;; \
 	    hold-check)    command='$(HOLD_CLASSES_COMMAND)' ;; \
+	    scan-enable)   command='$(SCAN_ENABLE_COMMAND)' ;; \
 	  esac; \
 	  echo "own-checks: running $$check"; \
 	  begin=$$(date +%s); \
