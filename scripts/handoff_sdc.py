@@ -8,7 +8,7 @@ import sys
 CORNERS = ("ss", "ff")
 ARRIVAL = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+"
-                   r"((?:-(?:max|min)\s+)?)(-?\d+(?:\.\d+)?)\s+(\[.+\])\s*$")
+                   r"((?:-(?:max|min)\s+)?)(-?\d+(?:\.\d+)?)\s+((?:-add_delay\s+)?)(\[.+\])\s*$")
 HELPER = re.compile(r"at_mean_arrival|mean_clock_arrival|\{\*\}\$|^\s*source\s")
 
 
@@ -41,7 +41,7 @@ def resolve(command, side, budget, early, late):
 
 def delay_lines(match, arrivals, corner, line_number):
     """The delay command of one corner, split into -max and -min where it names neither."""
-    indent, command, variable, side, budget, objects = match.groups()
+    indent, command, variable, side, budget, add_delay, objects = match.groups()
     if variable not in arrivals["clock_of"]:
         fail(f"line {line_number}: ${variable} is no at_mean_arrival result")
     clock = arrivals["clock_of"][variable]
@@ -50,7 +50,7 @@ def delay_lines(match, arrivals, corner, line_number):
     lines = []
     for one in sides:
         value = resolve(command, one, float(budget), early, late)
-        lines.append(f"{command} -clock {clock} -{one} {value:.2f} {objects}")
+        lines.append(f"{command} -clock {clock} -{one} {value:.2f} {add_delay}{objects}")
     return lines
 
 
