@@ -74,6 +74,13 @@ to = ["u_apb_reset_sync.first"]
 modes = ["func"]
 reason = "asynchronous reset pin into its two-stage synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+to = ["u_core_reset_sync.first", "u_apb_reset_sync.first"]
+modes = ["shift"]
+reason = "in shift the reset pins still reach the first synchronizer stages through their data inputs, since scan_en is timed rather than held"
+
 # Handshakes between pclk and clk_core
 [[crossing]]
 scheme = "synchroniser"
