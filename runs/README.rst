@@ -153,6 +153,18 @@ Run    Record                          Commit     Stage reached    WNS (ps)  TNS
 66     ``16_release_3_0.rst``          scratch    GDS, own checks  +34.2     0         +9.2     4         n/a    39,273
 67     ``16_release_3_0.rst``          5b8e23e    GDS, release     +41.9     0         +8.5     1         0      39,273
                                                   sign-off
+68     ``17_release_3_1.rst``          c48a890    GDS, release     +41.9     0         +8.5     1         0      39,273
+                                                  sign-off
+69     ``17_release_3_1.rst``          c48a890    GDS, sign-off    +41.9     0         +8.5     1         0      39,273
+70     ``17_release_3_1.rst``          scratch    GDS, own checks  +40.0     0         +9.5     1         n/a    39,273
+71     ``17_release_3_1.rst``          scratch    GDS, own checks  +20.6     0         +4.0     2         n/a    39,273
+72     ``17_release_3_1.rst``          scratch    GDS, own checks  +22.9     0         +7.0     1         n/a    39,273
+73     ``17_release_3_1.rst``          92d64e0    GDS, sign-off    +23.8     0         +6.9     1         0      39,273
+                                                  failed, shift
+74     ``17_release_3_1.rst``          scratch    sign-off timing  n/a       n/a       n/a      n/a       n/a    39,273
+                                                  of shift
+75     ``17_release_3_1.rst``          8ca0fd2    GDS, sign-off    +23.8     0         +6.9     1         0      39,273
+                                                  open, two rows
 =====  ==============================  =========  ===============  ========  ========  =======  ========  =====  ==========
 
 Run 2's slack is the synthesis tool's own path report with ideal clocks and no
@@ -239,5 +251,13 @@ at the tree step, and the ECO of trials 46 and 56 stopped on its own timing
 check. Setup and hold are sign-off's for the whole runs and the flow's after
 the routed layout's repair for the trials. Overflow is the global router's,
 in tracks over capacity. Runs 57 and 67 are the release runs of runs 55 and
-65 from clean clones, and run 65's figures are those that
-``runs/signoff.csv`` holds under ``mapd-compact``.
+65 from clean clones.
+
+Runs 68 to 75 are those of release 3.1. Run 68 is the release run of release
+3.0's last commit and run 69 the same layout rebuilt on a new machine. Trials
+70 to 72 are layouts of the new corner turn, judged by the own checks, with
+the flow's setup and hold after the routed repair, and 74a to 74c the
+sign-off command's timing checks alone on run 73's layout with other forms
+of the shift constraints. Runs 73 and 75 are whole runs on the same layout,
+and run 75's figures are those that ``runs/signoff.csv`` holds under
+``mapd-compact``.

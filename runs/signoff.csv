@@ -16,19 +16,19 @@ mapd,timed_endpoints,96496
 mapd,wire_length_um,650275
 mapd-compact,bench_cycles,5473
 mapd-compact,bench_llrs_per_cycle,3.5
-mapd-compact,cell_area_um2,14536.1
+mapd-compact,cell_area_um2,14695.6
 mapd-compact,core_area_um2,37475.4
 mapd-compact,die_area_um2,39272.8
-mapd-compact,excepted_endpoints,1624
-mapd-compact,exceptions,14
-mapd-compact,hold_slack_ns,0.008547
+mapd-compact,excepted_endpoints,49502
+mapd-compact,exceptions,15
+mapd-compact,hold_slack_ns,0.006905
 mapd-compact,max_delays_ns,0.909
 mapd-compact,period_ns,0.909
-mapd-compact,power_mw,87.2599
-mapd-compact,setup_slack_ns,0.041883
-mapd-compact,synth_cells,74503
-mapd-compact,timed_endpoints,96496
-mapd-compact,wire_length_um,628414
+mapd-compact,power_mw,87.3689
+mapd-compact,setup_slack_ns,0.023759
+mapd-compact,synth_cells,75521
+mapd-compact,timed_endpoints,121347
+mapd-compact,wire_length_um,638785
 mapd-fast,bench_cycles,5473
 mapd-fast,bench_llrs_per_cycle,3.5
 mapd-fast,cell_area_um2,14575.3
