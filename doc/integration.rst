@@ -4,10 +4,39 @@ MAPD integration notes
 These notes are for you if you place ``mapd`` in the receiver. The block is
 one of 48 slices along the spine, one for each subcarrier and polarization,
 and each slice talks only to the spine, the FEC and its two neighbors.
-Release 2.0 is the 1.1 GHz grade of the block, and its figures stand in the
-first section below. The later sections keep the figures of whole sign-off
-run 22 (release 1.3) and the hand-off views of its layout, unless a row
-names another run, and hold for the 1.0 GHz releases.
+Release 2.0 is the 1.1 GHz grade of the block, and releases 3.0 and 3.1 are
+its compact derivative, whose figures stand in the first sections below. The
+later sections keep the figures of whole sign-off run 22 (release 1.3) and
+the hand-off views of its layout, unless a row names another run, and hold
+for the 1.0 GHz releases.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with a corner turn that reads the LLRs of the
+next block pair ahead into a second buffer, so that the block keeps the
+spine's peak rate of 57 valid cycles in 64 with five lanes as well as four
+(specification, "Blocks and the corner turn"). The pins, outline, clocks,
+registers, resets and port budgets are those of 3.0, and the LLRs on
+``llr_data`` are the same, with the first LLR line of each pair 195 to 203
+cycles and its last 250 to 259 cycles after the pair's trigger line at the
+peak rate. In scan shift ``scan_en`` is now timed at every scan flip-flop and
+clock gate against that cell's own clock ("Timing budgets"), so your tester
+must meet its 4 ns budget against both clocks.
+
+What you change at the top level for release 3.1 is only the views: read
+the 3.1 netlist, timing models, parasitics and constraints. The abstract's
+pins equal 3.0's (``make signoff`` compares them with 1.4's record).
+
+========================================================  ==========================  ==========================
+Figure (sign-off and hand-off views)                      3.0 (run 65)                3.1 (run 75)
+========================================================  ==========================  ==========================
+``clk_core`` insertion delay at SS                        235.0 to 333.5 ps           223.9 to 320.3 ps
+Port-register skew, worst in ``func``                     17.4 ps                     24.9 ps
+Timing models against flat timing                         within 1.9 ps               within 1.6 ps
+Static IR drop, VDD and VSS                               1.06%, 1.37%                1.06%, 1.36%
+Power at the workload                                     87.3 mW                     87.4 mW
+========================================================  ==========================  ==========================
 
 Release 3.0
 -----------

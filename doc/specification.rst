@@ -641,7 +641,10 @@ that step the skew at FF reached 72.0 ps, over its 70 ps budget (trial 21l).
 The clock pins of the memories are taken off before the tree is built and
 hung on the register tree afterwards. Their clock gates are raised to
 ``ICGx8DC``, so that a macro clock pin of 25 to 27 fF sees a slew of 50 to
-53 ps at SS, inside the 60 ps limit (``ICGx4`` gives 73 ps). Each gate then takes its clock from the free
+53 ps at SS, inside the 60 ps limit (``ICGx4`` gives 73 ps). That holds only
+with the gate beside its pin, so the placement stage puts each gate on its
+memory's clock pin before legalizing. A gate that the placer had left 70 um
+from its pin gave 83.6 ps (run record "Release 3.1"). Each gate then takes its clock from the free
 part of the tree (only buffers up to the port) at the pin, within 40 um of
 the gate, whose arrival brings the memory clock nearest to 30 ps ahead of the
 mean clock arrival at the registers that write the memory, at SS
