@@ -811,3 +811,73 @@ VSS. For C4, the tree step added 852 hold buffers for memory inputs, the
 routed ECO's first round added 988 on global-route estimates (and 23 at
 endpoints that only the extraction showed), the take-back removed 1,152
 that only memory inputs needed, and 158 stay (run record "Release 3.0").
+
+Corner turn read-out review
+---------------------------
+
+The LLR read-out of release 3.1 (specification, "Blocks and the corner
+turn") was read against the requirements and the plan's sections on the
+lanes, the epochs, the overrun detection, the lane ports and the interface's
+spine and LLR rules, without the RTL. It was read after the change was built
+and laid out, not before, and its fixes went into the documents alone. The
+cases were worked with a cycle model of the plan's rules over every phase of
+the lanes' sample reads and 400 random patterns of pass holds and
+collisions, in which every pair took 56 cycles and no lane held more than
+three requests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The plan gave a fixed four cycles from a read's issue to its data.
+       A lane serves LLR reads after its sample reads, so with both passes
+       reading, three reads issued in cycles 0 to 2 return in cycles 6, 7
+       and 10. A check built on four cycles would fail.
+     - moderate
+     - Four cycles with the lane's read port free and up to eight while both
+       passes read, stated in the lane ports and the corner turn.
+     - ``make bench-peak`` (latency and every LLR at the peak rate)
+   * - L2
+     - The plan's margin rested on three words refilled in four cycles,
+       which holds only for a lane whose passes are idle. With both passes
+       reading, the LLR reads get two cycles in four, the output's own rate,
+       and the margin comes from the buffer depth alone. Three words a buffer
+       gave 64 cycles a pair in the model, over the 62.9 at the peak rate.
+     - moderate
+     - The plan derives the depth from the eight-cycle round trip and says
+       that each two cycles added to the return path need a fifth word.
+     - ``make bench-peak``, the trial runs above the rate rule
+   * - L3
+     - The issue rule of the buffers was missing. With the in-flight limit
+       alone, the next pair's fifth word returns to a full buffer while the
+       output still drains the pair before.
+     - minor
+     - The plan states the credit of four words a buffer and when the next
+       pair's reads start.
+     - Every bench run and ``make bench-peak`` (every LLR exact)
+   * - L4
+     - The register file was said to hold two blocks in 32 words, where
+       each block takes 32.
+     - minor
+     - Corrected.
+     - None needed
+   * - L5
+     - The data-flow figure showed lanes 0 to 3, while ``LANES`` may be 5.
+     - minor
+     - Corrected.
+     - None needed
+
+Cases that found no fault: the four different lanes of the two pairs in
+flight with four and five lanes, pair ``b + 2`` sharing a lane with pair
+``b`` at five lanes only after pair ``b`` has left, the lane's request queue
+of three, ``llr_avail`` falling between pairs, the word order across the two
+buffers, two words of one dimension returning in one cycle at a pair
+boundary, the last pair before a pause or the end of the stream within the
+600-cycle bound, a core reset with reads in flight, and the margin
+arithmetic.

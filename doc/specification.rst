@@ -26,7 +26,7 @@ delivers 1.75 symbols a cycle on average, and 3.5 LLRs leave per cycle.
 
 .. code-block:: text
 
-   spine -> front end -> ICI canceller -> corner turn -> lanes 0..3 -> corner turn -> llr_*
+   spine -> front end -> ICI canceller -> corner turn -> lanes 0..LANES-1 -> corner turn -> llr_*
                |  ^                          |    ^            |
      *_dec_out-+  +-- *_dec_in               |    +--table-----+
                                              +--window--> LMS estimator
@@ -127,16 +127,20 @@ delivered symbol ``112b + 121``, because the last sample of the block (symbol
 must be complete.
 
 The LLRs leave through two buffers of four words (16 LLRs) for each
-dimension, one for each of two block pairs. While the output drains pair
-``b`` from one buffer, the corner turn reads pair ``b + 1`` into the other
+dimension, one for each of two block pairs. A read of a dimension issues
+only while the words that its buffer holds and the reads in flight to it
+are fewer than four, and at most three reads of a dimension are in flight.
+Once the 28 reads of both dimensions of a pair are issued and the output has
+reached that pair, the reads of the next pair start into the other buffer
 from that pair's own two lanes, so the output runs on across the pair
-boundary. A read returns four cycles after its issue, and up to three reads
-of each dimension are in flight, so a buffer refills at up to three words in
-four cycles against the output's one word in two. A pair whose LLRs are
-ready therefore leaves in its 56 output cycles, against the 62.9 cycles
-between pairs at the spine's peak of 57 valid cycles in 64. The lanes serve
-LLR reads only in cycles that their sample reads leave free, which the
-read-ahead absorbs. In trial runs of a 26,000-cycle stream above the rule the
+boundary. A lane serves LLR reads after its sample reads, so a read returns
+four cycles after its issue when the lane is free and up to eight while both
+of its passes read, each taking one cycle in four. The output takes one word
+of each dimension every two cycles, so four words cover that round trip of
+eight cycles, and a pair whose LLRs are ready leaves in its 56 output cycles,
+against the 62.9 cycles between pairs at the spine's peak of 57 valid cycles
+in 64. Each two cycles added to the LLR return path would need a fifth word
+in each buffer. In trial runs of a 26,000-cycle stream above the rule the
 latency stayed steady up to 60 valid cycles in 64 with five lanes and up to
 59 with four, where the lane schedule binds (run record "Release 3.1").
 
@@ -219,8 +223,8 @@ a lane is offered a block every 128 cycles at line rate and every 125.75
 cycles at the peak burst, which leaves 5.75 to 8 spare cycles per block.
 
 The register file of a lane holds the samples of two blocks (32 words of four
-10-bit samples each) and the LLRs of two blocks (four 6-bit LLRs per word,
-written under the write mask). Samples fill their half in alternating address
+10-bit samples for each block) and the LLRs of two blocks (four 6-bit LLRs in
+the upper bits of a word, written under the write mask). Samples fill their half in alternating address
 order, so that the first samples of a new block take the slots that the
 backward pass has already read. The backward pass writes LLRs in reverse
 order, and the corner turn reads a block's LLRs in time order once its

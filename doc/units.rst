@@ -69,7 +69,8 @@ Signal                 Dir   Bits   Function
 
 A block arrives as exactly 64 transfers, in step order, at most one per
 cycle. ``llr_rd`` pulses at most once a cycle and at most three words ahead
-of ``llr_rvalid``. After the 28th word of a block the lane frees its LLR space
+of ``llr_rvalid``, which follows its read by four cycles when the lane's
+passes leave the read port free and by up to eight while both of them read. After the 28th word of a block the lane frees its LLR space
 and drops ``llr_avail`` unless the next block is complete too. The lane serves
 LLR reads at a lower priority than its two passes, and in order.
 
