@@ -100,6 +100,11 @@ step 37 in one minute: the solver took the corner turn's small register
 arrays as arrays. The proof script now maps them to flip-flops first, and the
 broken copy fails at step 37 in one minute again.
 
+The read-out was reviewed as a plan only after it was built and laid out
+(design review, "Corner turn read-out review"). The review found no fault in
+the design, and its five cases corrected what the documents said of the
+read latency, the buffer depth, the credit and two figures.
+
 ``scan_en`` in shift
 --------------------
 
